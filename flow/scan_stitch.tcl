@@ -62,13 +62,17 @@ proc order_for_chains {insts chains} {
   return $strips
 }
 
-# Lock-up latch at the end of a segment, open while the segment's clock is
-# low, so the next level's flops see the data half a period later
-proc add_lockup {chain flop} {
+# Lock-up latch behind a flop, open while that flop's clock is low, so the
+# next flop sees the data half a period later.  One ends each segment, and
+# one stands at every hop between clock roots inside a segment: a generated
+# clock's flops (out_launch_clk's behind its divider and mux) are clocked
+# about 1 ns after core_clk's in functional mode, which a direct hop from a
+# core_clk flop would miss in hold.
+proc add_lockup {name flop} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
-  set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] "scan_lockup_$chain"]
-  set tie   [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_tie_$chain"]
+  set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] "scan_lockup_$name"]
+  set tie   [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_tie_$name"]
   [$latch findITerm D] connect [driver_net [$flop findITerm Q]]
   [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
   [$latch findITerm RESET_B] connect [driver_net [$tie findITerm L_HI]]
@@ -78,6 +82,41 @@ proc add_lockup {chain flop} {
   $latch setPlacementStatus PLACED
   $tie setPlacementStatus PLACED
   return $latch
+}
+
+# Root of a flop's clock: the first driver up its clock pin's net that is
+# neither a clock gate nor a buffer (a clock mux, a pad or a port).  Flops
+# behind the clock gates of one root share it.
+proc clock_root {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      error "scan stitch: [$flop getName] has an unconnected clock"
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return "port [[lindex [$net getBTerms] 0] getName]"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      error "scan stitch: the clock net [$net getName] of [$flop getName] has no driver"
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return "cell [$inst getName]"
+    }
+  }
+  error "scan stitch: the clock of [$flop getName] is more than 32 stages deep"
 }
 
 # Instance name as the netlist writes it, without the database's escapes
@@ -124,12 +163,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$source eq "NULL"} {
     error "scan stitch: scan_in\[$chain\] has no net"
   }
+  set entries {}
+  set previous ""
+  set hops 0
   foreach flop $segment {
+    set root [clock_root $flop]
+    if {$previous ne "" && $root ne $previous_root} {
+      set latch [add_lockup "${chain}_[incr hops]" $previous]
+      set source [driver_net [$latch findITerm Q]]
+      lappend entries [list - $latch]
+    }
     attach_load [$flop findITerm SCD] $source
     set source [driver_net [$flop findITerm Q]]
+    lappend entries [list flop $flop]
+    set previous $flop
+    set previous_root $root
   }
   set latch [add_lockup $chain [lindex $segment end]]
   set source [driver_net [$latch findITerm Q]]
+  lappend entries [list - $latch]
 
   # The chip level passes on into the partition, whose segment ends on the
   # scan output
@@ -141,11 +193,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # Chain list for the shift simulation, in shift order
   set position 0
-  foreach flop $segment {
-    puts $list [format "  %-6d %-9d %-18s %s" $chain $position [[$flop getMaster] getName] [plain_name $flop]]
-    incr position
+  foreach entry $entries {
+    lassign $entry kind inst
+    if {$kind eq "flop"} {
+      puts $list [format "  %-6d %-9d %-18s %s" $chain $position [[$inst getMaster] getName] [plain_name $inst]]
+      incr position
+    } else {
+      puts $list [format "  %-6d %-9s %-18s %s" $chain - sg13g2_dllrq_1 [plain_name $inst]]
+    }
   }
-  puts $list [format "  %-6d %-9s %-18s %s" $chain - sg13g2_dllrq_1 [plain_name $latch]]
   if {$partition ne "NULL"} {
     set inner [open $::env(PARTITION_CHAINS)]
     foreach line [split [read $inner] \n] {
@@ -160,6 +216,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     close $inner
   }
-  puts "scan stitch: chain $chain, $position flops"
+  puts "scan stitch: chain $chain, $position flops, $hops lock-up latches between clock roots"
 }
 close $list

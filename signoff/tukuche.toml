@@ -110,3 +110,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
+
+# Lock-up latches of the chains, one at each segment's end and one at every
+# hop between clock roots inside a segment; each is open while the clock of
+# the flop before it is low
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lock-up latches inserted by the layout flow between clock roots and at each segment's end"
