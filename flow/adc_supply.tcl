@@ -155,7 +155,15 @@ proc supply_pairs {net} {
     if {[$master getName] eq "sg13g2_IOPadAnalog" && [[$iterm getMTerm] getName] eq "pad"} {
       lappend pads $iterm
     } elseif {[$master isBlock]} {
-      lappend adc_pins {*}[metal2_boxes $iterm]
+      # A leg ends at the macro's edge: the pins lie on its bottom edge, and
+      # a wire inside the macro's outline blocks its layers there
+      set edge [[$inst getBBox] yMin]
+      foreach box [metal2_boxes $iterm] {
+        if {[lindex $box 1] != $edge} {
+          error "adc supply: [$inst getName]/[[$iterm getMTerm] getName] at $box is not on the macro's bottom edge"
+        }
+        lappend adc_pins $box
+      }
     } elseif {[$master getName] ne "bondpad_70x70"} {
       error "adc supply: [$net getName] reaches [$inst getName]/[[$iterm getMTerm] getName], which is neither an analog pad's pad pin nor the ADC"
     }
@@ -288,7 +296,7 @@ foreach route $routes {
 
   set pad_leg  [list [expr {$pad_x - $half}] [lindex $pad_box 1] [expr {$pad_x + $half}] [expr {$turn_y + $half}]]
   set crossing [list $left [expr {$turn_y - $half}] $right [expr {$turn_y + $half}]]
-  set pin_leg  [list [expr {$pin_x - $half}] [expr {$turn_y - $half}] [expr {$pin_x + $half}] [lindex $pin_box 3]]
+  set pin_leg  [list [expr {$pin_x - $half}] [expr {$turn_y - $half}] [expr {$pin_x + $half}] [lindex $pin_box 1]]
   clear_of_others $adc_supply_block $net Metal2 $pad_leg
   clear_of_others $adc_supply_block $net Metal3 $crossing
   clear_of_others $adc_supply_block $net Metal2 $pin_leg
