@@ -59,7 +59,7 @@ proc build_tap {iterm net name} {
     set last [expr {$index > $repeaters}]
     set cell_name [expr {$last ? $name : "${name}_repeater_$index"}]
     set inst [odb::dbInst_create $block [$db findMaster [expr {$last ? "sg13g2_buf_4" : "sg13g2_buf_8"}]] $cell_name]
-    set output [odb::dbNet_create $block $cell_name]
+    set output [odb::dbNet_create $block "${cell_name}_net"]
     $output setSigType CLOCK
     set share [expr {$last ? 1.0 : double($index) / ($repeaters + 1)}]
     $inst setLocation [expr {round($from_x + $share * ($pin_x - $from_x))}] [expr {round($from_y + $share * ($pin_y - $from_y))}]

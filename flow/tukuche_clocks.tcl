@@ -34,11 +34,12 @@ proc place_in_channel {inst y} {
   $inst setPlacementStatus FIRM
 }
 
-# A buffer placed in the channel, driving a new net of the same name
+# A buffer placed in the channel, driving a new net named after it.  Net and
+# cell never share a name, which a netlist reader refuses.
 proc channel_buffer {name master input y} {
   global block db
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  set net  [odb::dbNet_create $block $name]
+  set net  [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $net
