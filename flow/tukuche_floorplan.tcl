@@ -352,7 +352,7 @@ set obstructions [keepout_obstructions [lindex $adc 0] $adc_box $keepout_box]
 # net.
 set clock_channel   60.0
 set least_capture   90.0
-set history_channel 83.16
+set history_channel 90.72
 set north_gap       20.0
 
 set partition [$block findInst u_search]
