@@ -195,6 +195,16 @@ foreach net $small_trees {
   small_tree $net
 }
 
+# The ADC's clock pin hangs on the adc_clk pad's own net, over 1 mm of wire
+# from the pad, which left 0.69 ns of slew at the pin against the 0.3 ns
+# of its view.  A buffer just outside the keep-out, below the pin, drives
+# it alone.
+set adc_clock_pin [[$block findInst u_adc] findITerm clk]
+lassign [$adc_clock_pin getAvgXY] found adc_pin_x adc_pin_y
+insert_buffer -load_pins [get_pins u_adc/clk] -buffer_cell sg13g2_buf_8 \
+  -location [list [micron $adc_pin_x] [expr {[micron $adc_pin_y] - 40.0}]] \
+  -buffer_name adc_clock_pin_buffer -net_name adc_clock_pin
+
 # ============================================================================
 # Balance against the partition
 # ============================================================================
