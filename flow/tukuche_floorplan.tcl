@@ -12,17 +12,21 @@ set block [ord::get_db_block]
 # Die and core
 # ============================================================================
 
-# The core side follows from 52% flat utilization over the core: the chip's
-# own cells once scanned and placed, the placed partition's cells, and every
+# The core side follows from 52% flat utilization of the routed chip over
+# the core: the chip's own cells once scanned, the placed partition's cells,
+# each grown by what the clock trees, repair and hold buffers added to them
+# in the first routed runs (8.7% on the chip's own cells from scan to
+# routing, 4.3% on the partition's from placement to routing), and every
 # macro (history SRAMs, ADC and the partition's SRAMs).  It is fixed at RTL
-# freeze; the side is rounded up to 10 um.
+# freeze; the side is rounded up to 1 um.
 set flat_utilization 0.52
-set placement_growth 0.08
+set own_growth       0.09
+set partition_growth 0.05
 set own_cells  [cell_area_after_scan]
 set own_macros [macro_area]
 lassign [partition_areas] partition_cells partition_macros
-set flat_area [expr {$own_cells * (1 + $placement_growth) + $partition_cells + $own_macros + $partition_macros}]
-set core_side [expr {ceil(sqrt($flat_area / $flat_utilization) / 10.0) * 10.0}]
+set flat_area [expr {$own_cells * (1 + $own_growth) + $partition_cells * (1 + $partition_growth) + $own_macros + $partition_macros}]
+set core_side [expr {ceil(sqrt($flat_area / $flat_utilization))}]
 
 # Core to die edge: seal-ring offset, bond pad, pad cell and core ring band
 set seal_offset  70.0
