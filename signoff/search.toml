@@ -90,3 +90,19 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
+
+# The lock-up latch at the end of each chain segment, open while core_clk is
+# low, so that the chip's first flop of the next segment sees the data half
+# a period later
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lock-up latches inserted by the layout flow at each segment's end"
+
+# The partition holds no clock mux and no reset synchronizer: its reset
+# arrives synchronized from the chip level, and scan_en alone steers its
+# chains and clock gates
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode belongs to the partition's scan interface, which the chip level drives, and no logic inside the partition needs it"

@@ -54,6 +54,14 @@ gds  = "build/search/final.gds"
 lib  = { slow = "build/search/search_slow.lib", typical = "build/search/search_typ.lib", fast = "build/search/search_fast.lib" }
 
 # ============================================================================
+# Simulation models
+# ============================================================================
+
+# The analog pads, open in digital simulation
+[sim]
+models = ["tb/analog_pad_model.sv"]
+
+# ============================================================================
 # Modes
 # ============================================================================
 
@@ -106,10 +114,10 @@ reason = "the ADC's analog inputs pass the analog pads straight to the macro"
 # ============================================================================
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_search/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are inserted by the layout flow after synthesis"
+reason = "scan flops and chains are inserted by the layout flow after synthesis; the chip's chains end in the partition's scan inputs"
 
 # Lock-up latches of the chains, one at each segment's end and one at every
 # hop between clock roots inside a segment; each is open while the clock of
