@@ -226,7 +226,7 @@ include tools/equivalence.mk
 # partition's netlists.  Each step logs to $(BUILD)/ci/STEP.log and adds its
 # result and time to $(BUILD)/ci/steps.txt.  The sign-off configurations name
 # build/, so CI runs there.
-CI_SIGNOFF ?= lock,design,bench,mutants
+CI_SIGNOFF ?= lock,design,bench,coverage,mutants
 CI_STEPS    = tools signoff-search signoff-tukuche flow-search flow-tukuche early-search early-tukuche floorplan \
               equivalence
 CI_MAKE     = $(MAKE) --no-print-directory PARTITION_VIEWS=placed
@@ -275,6 +275,67 @@ ci-equivalence: ci-flow-search
 
 clean:
 	rm -rf $(BUILD)/search $(BUILD)/tukuche $(BUILD)/tools
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels from the sources to GDS, a whole sign-off run of the partition
+# and then of the chip, and the project's own checks on the final layouts:
+# the ADC keep-out, the ADC supply's nets and current density, TopMetal2
+# spacing, the IR split of both levels, utilization, insertion delay, skew
+# and clock slew across both levels, flat timing in every mode and corner,
+# the scan shift and the four-state start-up.  Every step runs, each logs to
+# $(BUILD)/signoff-steps/STEP.log and adds its result to steps.txt there;
+# the target fails if any step did.
+SIGNOFF_STEPS = layout signoff-search signoff-tukuche keepout adc-supply-em adc-supply-net tm2 ir-split \
+                utilization clocks flat-func-slow flat-func-typical flat-func-fast flat-shift-slow flat-shift-typical \
+                flat-shift-fast scan-shift startup
+SIGNOFF_LOGS  = $(BUILD)/signoff-steps
+FINAL_CHIP    = $(BUILD)/tukuche/final
+FINAL_SEARCH  = $(BUILD)/search/final
+
+# $(call signoff_step,step,command)
+define signoff_step
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	 if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+	 seconds=$$(( $$(date +%s) - start )); \
+	 echo "$(1) $$result $$seconds" >> $(SIGNOFF_LOGS)/steps.txt; \
+	 printf "signoff: %-16s %-7s %5d s\n" $(1) $$result $$seconds; \
+	 tail -3 $(SIGNOFF_LOGS)/$(1).log
+endef
+
+# $(call flat_step,mode,corner)
+define flat_step
+	$(call signoff_step,flat-$(1)-$(2),FLAT_MODE=$(1) FLAT_CORNER=$(2) BUILD=$(BUILD) $(ROUTE) scripts/flat_timing.tcl)
+endef
+
+.PHONY: signoff
+signoff:
+	@test "$(BUILD)" = build || { echo "signoff: BUILD is $(BUILD); the sign-off configurations read build/"; exit 1; }
+	@test "$(PARTITION_VIEWS)" = routed || { echo "signoff: the chip is signed off on the routed partition's views"; exit 1; }
+	@rm -rf $(SIGNOFF_LOGS)
+	$(call signoff_step,layout,$(MAKE) --no-print-directory search_views search_gds search_finish tukuche_finish tukuche_gds)
+	$(call signoff_step,signoff-search,signoff run signoff/search.toml -j $(THREADS))
+	$(call signoff_step,signoff-tukuche,signoff run signoff/tukuche.toml -j $(THREADS))
+	$(call signoff_step,keepout,$(PYTHON) scripts/check_keepout.py --def $(FINAL_CHIP).def --gds $(FINAL_CHIP).gds --build $(BUILD))
+	$(call signoff_step,adc-supply-em,$(PYTHON) scripts/check_adc_supply_em.py --def $(FINAL_CHIP).def --build $(BUILD))
+	$(call signoff_step,adc-supply-net,$(PYTHON) scripts/check_adc_supply_net.py --def $(FINAL_CHIP).def --lvs $(BUILD)/signoff/tukuche/lvs --build $(BUILD))
+	$(call signoff_step,tm2,$(PYTHON) scripts/check_tm2.py --def $(FINAL_CHIP).def --def $(FINAL_SEARCH).def --gds $(FINAL_CHIP).gds --top tukuche --build $(BUILD))
+	$(call signoff_step,ir-split,$(PYTHON) scripts/check_ir_split.py --chip $(BUILD)/signoff/tukuche/report.json --partition $(BUILD)/signoff/search/report.json)
+	$(call signoff_step,utilization,$(PYTHON) scripts/check_floorplan.py --chip $(BUILD)/tukuche/6_place.def --partition $(BUILD)/search/6_place.def)
+	$(call signoff_step,clocks,FLAT_MODE=func FLAT_CORNER=slow BUILD=$(BUILD) $(ROUTE) scripts/clock_report.tcl)
+	$(call flat_step,func,slow)
+	$(call flat_step,func,typical)
+	$(call flat_step,func,fast)
+	$(call flat_step,shift,slow)
+	$(call flat_step,shift,typical)
+	$(call flat_step,shift,fast)
+	$(call signoff_step,scan-shift,$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_CHIP).v --netlist $(FINAL_SEARCH).v --chains $(BUILD)/tukuche/scan_chains.txt --out $(BUILD)/scan_shift)
+	$(call signoff_step,startup,$(PYTHON) scripts/startup_sim.py --netlist $(FINAL_CHIP).v --netlist $(FINAL_SEARCH).v --out $(BUILD)/startup)
+	@echo "signoff: $$(grep -c ' passed ' $(SIGNOFF_LOGS)/steps.txt) of $$(wc -l < $(SIGNOFF_LOGS)/steps.txt) steps passed"
+	@! grep -q ' failed ' $(SIGNOFF_LOGS)/steps.txt
 
 # Clock tree, routing and the finished layout
 ifeq ($(PARTITION_VIEWS),routed)
