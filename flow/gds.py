@@ -64,6 +64,35 @@ def macro_size(name):
     fail(f"no LEF macro {name}")
 
 
+# The kit bounds a GatPoly no-fill mark to 400 x 400 um (GFil.i), so over a
+# larger macro that mark is drawn as pieces within that size, 0.5 um apart
+# so that they stay separate shapes.  No fill tile fits in such a gap.
+NOFILL_LIMITED = {"GatPoly"}
+NOFILL_PIECE = 400.0
+NOFILL_GAP = 0.5
+
+
+def nofill_pieces(box):
+    limit = int(round(NOFILL_PIECE / layout.dbu))
+    gap = int(round(NOFILL_GAP / layout.dbu))
+    columns = -(-box.width() // limit)
+    rows = -(-box.height() // limit)
+    pieces = []
+    for column in range(columns):
+        x1 = box.left + column * box.width() // columns
+        x2 = box.left + (column + 1) * box.width() // columns - (gap if column < columns - 1 else 0)
+        for row in range(rows):
+            y1 = box.bottom + row * box.height() // rows
+            y2 = box.bottom + (row + 1) * box.height() // rows - (gap if row < rows - 1 else 0)
+            # On the 5 nm drawing grid
+            grid = int(round(0.005 / layout.dbu))
+            x1, x2, y1, y2 = (grid * round(v / grid) for v in (x1, x2, y1, y2))
+            if x2 - x1 > limit or y2 - y1 > limit:
+                fail(f"a no-fill piece of {(x2 - x1) * layout.dbu} x {(y2 - y1) * layout.dbu} um exceeds {NOFILL_PIECE} um")
+            pieces.append(pya.Box(x1, y1, x2, y2))
+    return pieces
+
+
 for entry in words("nofill"):
     name, margin = entry.split(":")
     width, height = macro_size(name)
@@ -74,8 +103,10 @@ for entry in words("nofill"):
         if instance.cell.name != name:
             continue
         box = outline.transformed(instance.trans).enlarged(grow, grow)
-        for number, datatype in NOFILL_LAYERS.values():
-            top.shapes(layout.layer(number, datatype)).insert(box)
+        for layer_name, (number, datatype) in NOFILL_LAYERS.items():
+            pieces = nofill_pieces(box) if layer_name in NOFILL_LIMITED else [box]
+            for piece in pieces:
+                top.shapes(layout.layer(number, datatype)).insert(piece)
         found += 1
         print(f"gds: no-fill over {name} grown by {margin} um: {box.to_dtype(layout.dbu)}")
     if found == 0:

@@ -29,6 +29,8 @@ WIRING = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4"
           "TopMetal1", "TopVia2", "TopMetal2"]
 FILLED = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 DRAWING, PIN, FILL, NO_FILL = 0, 2, 22, 23
+MARK_GAP = 0.7                       # um, the kit's narrowest fill shape (GatPoly filler width)
+SEAL_BOUNDARY = (39, 4)              # EdgeSeal boundary, a mark over the whole die
 
 
 def clipped(box, limit):
@@ -129,16 +131,29 @@ def check_gds(path, design, macro, zone, own):
             shapes.unselect_cells(adc_cells)
         return db.Region(shapes) & zone_region
 
-    # Cells: instances that draw anything but wiring (vias are instances too)
+    # Cells: instances that draw anything but wiring inside the zone (vias
+    # are instances too).  Their shapes count, not their outlines, since the
+    # seal ring's cell spans the die.  Fill and no-fill marks are judged below.
     wiring = {(GDS_LAYERS[name], datatype) for name in WIRING for datatype in (DRAWING, PIN)}
     other_layers = [index for index in layout.layer_indexes()
-                    if (layout.get_info(index).layer, layout.get_info(index).datatype) not in wiring]
-    for instance in top.each_inst():
-        if instance.cell.name == ADC_MASTER or (db.Region(instance.bbox()) & zone_region).is_empty():
-            continue
-        if any(not instance.cell.bbox(index).empty() for index in other_layers):
-            box = instance.dbbox()
-            faults.append(f"GDS cell {instance.cell.name} in the keep-out at {box_text((box.left, box.bottom, box.right, box.top))}")
+                    if (layout.get_info(index).layer, layout.get_info(index).datatype) not in wiring
+                    and layout.get_info(index).datatype not in (FILL, NO_FILL)
+                    and (layout.get_info(index).layer, layout.get_info(index).datatype) != SEAL_BOUNDARY]
+    found_cells = {}
+    for index in other_layers:
+        shapes = db.RecursiveShapeIterator(layout, top, index, zone_region.bbox(), True)
+        if adc_cells:
+            shapes.unselect_cells(adc_cells)
+        while not shapes.at_end():
+            path = shapes.path()
+            polygon = shapes.shape().polygon
+            if path and polygon is not None and not (db.Region(polygon.transformed(shapes.trans())) & zone_region).is_empty():
+                instance = path[0].inst()
+                found_cells.setdefault((instance.cell.name, str(instance.trans)), instance)
+            shapes.next()
+    for (name, _), instance in sorted(found_cells.items()):
+        box = instance.dbbox()
+        faults.append(f"GDS cell {name} in the keep-out at {box_text((box.left, box.bottom, box.right, box.top))}")
 
     # Drawn wiring against the DEF's shapes of the ADC's own nets
     by_net = {}
@@ -176,7 +191,12 @@ def check_gds(path, design, macro, zone, own):
             box = fill.bbox().to_dtype(layout.dbu)
             faults.append(f"GDS {name} fill: {fill.count()} shapes in the ADC footprint or keep-out, within "
                           f"{box_text((box.left, box.bottom, box.right, box.top))}")
+        # A mark may come in pieces (the kit bounds a GatPoly mark to 400 um),
+        # with gaps under the narrowest fill shape (0.7 um) between them
         marker = drawn(GDS_LAYERS[name], NO_FILL, skip_adc=False)
+        marker.merge()
+        closing = round(MARK_GAP / 2 / layout.dbu)
+        marker = marker.sized(closing).sized(-closing)
         if not (zone_region - marker).is_empty():
             faults.append(f"GDS {name}: no no-fill marker ({GDS_LAYERS[name]}/{NO_FILL}) covers the whole footprint and keep-out")
     return faults

@@ -32,6 +32,9 @@ def main():
     parser.add_argument("--skip-marker", action="append", default=[], help="layer left without a marker")
     parser.add_argument("--fill", nargs=5, metavar=("LAYER", "X1", "Y1", "X2", "Y2"), help="one fill shape, um")
     parser.add_argument("--cell", nargs=2, type=float, metavar=("X", "Y"), help="a cell with an Activ shape, placed at X Y um")
+    parser.add_argument("--ring", action="store_true", help="a cell drawing an Activ ring round the die and its boundary mark, as the seal ring does")
+    parser.add_argument("--split-marker", nargs=2, metavar=("LAYER", "GAP"),
+                        help="the layer's marker in two halves, GAP um apart")
     args = parser.parse_args()
 
     design = Design(args.def_file, Library(args.lef))
@@ -47,7 +50,14 @@ def main():
         box = design.component_box(adcs[0])
         zone = db.DBox(box[0] - KEEPOUT, box[1] - KEEPOUT, box[2] + KEEPOUT, box[3] + KEEPOUT)
         for name in FILLED:
-            if name not in args.skip_marker:
+            if name in args.skip_marker:
+                continue
+            if args.split_marker and args.split_marker[0] == name:
+                middle = (zone.left + zone.right) / 2
+                gap = float(args.split_marker[1])
+                top.shapes(layout.layer(LAYERS[name], 23)).insert(db.DBox(zone.left, zone.bottom, middle - gap / 2, zone.top))
+                top.shapes(layout.layer(LAYERS[name], 23)).insert(db.DBox(middle + gap / 2, zone.bottom, zone.right, zone.top))
+            else:
                 top.shapes(layout.layer(LAYERS[name], 23)).insert(zone)
     if args.fill:
         name, *corners = args.fill
@@ -58,6 +68,16 @@ def main():
         cell.shapes(layout.layer(LAYERS["Activ"], 0)).insert(db.DBox(0.0, 0.0, 1.44, 3.78))
         top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(*args.cell)))
 
+    if args.ring:
+        outline = top.dbbox().enlarged(50.0, 50.0)
+        ring = layout.create_cell("sealring")
+        ring_shapes = ring.shapes(layout.layer(LAYERS["Activ"], 0))
+        ring_shapes.insert(db.DBox(outline.left, outline.bottom, outline.right, outline.bottom + 5.0))
+        ring_shapes.insert(db.DBox(outline.left, outline.top - 5.0, outline.right, outline.top))
+        ring_shapes.insert(db.DBox(outline.left, outline.bottom, outline.left + 5.0, outline.top))
+        ring_shapes.insert(db.DBox(outline.right - 5.0, outline.bottom, outline.right, outline.top))
+        ring.shapes(layout.layer(39, 4)).insert(outline)
+        top.insert(db.DCellInstArray(ring.cell_index(), db.DTrans()))
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     layout.write(args.out)
 

@@ -55,6 +55,9 @@ CASES = [
     ("keepout/gds_fill", keepout_gds("gds_fill", "--markers --fill Metal3 1200 500 1210 510"), 1, "GDS Metal3 fill"),
     ("keepout/gds_marker", keepout_gds("gds_marker", "--markers --skip-marker TopMetal1"), 1, "no no-fill marker (126/23)"),
     ("keepout/gds_cell", keepout_gds("gds_cell", "--markers --cell 1300 740"), 1, "GDS cell stray_cell in the keep-out"),
+    ("keepout/gds_ring", keepout_gds("gds_ring", "--markers --ring"), 0, "keep-out: 0 faults"),
+    ("keepout/gds_split", keepout_gds("gds_split", "--markers --split-marker GatPoly 0.5"), 0, "keep-out: 0 faults"),
+    ("keepout/gds_gap", keepout_gds("gds_gap", "--markers --split-marker GatPoly 1.0"), 1, "no no-fill marker (5/23)"),
     ("keepout/gds_wire", keepout_gds("gds_wire", "--markers", source="wire"), 1,
      "GDS Metal5: 1 shapes in the keep-out are no wire of an ADC net"),
 
