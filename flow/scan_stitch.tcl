@@ -119,6 +119,58 @@ proc clock_root {flop} {
   error "scan stitch: the clock of [$flop getName] is more than 32 stages deep"
 }
 
+# Every synchronizer flop goes just ahead of the nearest other flop of its
+# own clock root, so that no lock-up latch ever follows a synchronizer stage:
+# a stage may feed only the next stage and the scan path (crossings).
+proc synchronizers_before_own_root {segment} {
+  set plain {}
+  set stages {}
+  foreach flop $segment {
+    if {[is_synchronizer $flop]} {
+      lappend stages $flop
+    } else {
+      lappend plain $flop
+    }
+  }
+  set roots {}
+  foreach flop $plain {
+    lappend roots [clock_root $flop]
+  }
+  array set ahead {}
+  foreach stage $stages {
+    set root [clock_root $stage]
+    lassign [$stage getLocation] x y
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach flop $plain flop_root $roots {
+      if {$flop_root eq $root} {
+        lassign [$flop getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    if {$best < 0} {
+      error "scan stitch: synchronizer flop [$stage getName] has no other flop of its clock root in its segment"
+    }
+    lappend ahead($best) $stage
+  }
+  set ordered {}
+  set index 0
+  foreach flop $plain {
+    if {[info exists ahead($index)]} {
+      lappend ordered {*}$ahead($index)
+    }
+    lappend ordered $flop
+    incr index
+  }
+  return $ordered
+}
+
 # Instance name as the netlist writes it, without the database's escapes
 proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]
@@ -163,6 +215,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$source eq "NULL"} {
     error "scan stitch: scan_in\[$chain\] has no net"
   }
+  set segment [synchronizers_before_own_root $segment]
   set entries {}
   set previous ""
   set hops 0
