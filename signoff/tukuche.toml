@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # tukuche.toml : sign-off configuration of the chip level
 # ----------------------------------------------------------------------------
-include = "signoff/tukuche.limits.toml"
+include = ["signoff/tukuche.limits.toml", "signoff/tukuche.crossings.toml"]
 design  = "design.json"
 
 [files]
