@@ -102,10 +102,10 @@ $(BUILD)/search/final.gds: $(BUILD)/search/gds.md5
 
 # The chip level gets the seal ring and fill on top of its stream.  The ADC
 # stays an empty cell for the analog team, and the no-fill marks keep fill
-# out of it and its 30 um keep-out.  The kit's fill script fills the metals
-# only, since its Activ and GatPoly step takes too long on a die this size.
-# A tiled fill of the project's own covers those two layers and adds Metal2
-# where the kit's grid left it short.
+# out of it and its 30 um keep-out.  The kit's fill script fills TopMetal1
+# and TopMetal2 only: its Activ and GatPoly step takes too long on a die this
+# size, and its metal grid leaves Metal1 to Metal5 under their window
+# density over routed logic.  The project's own fill covers those layers.
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 
@@ -120,7 +120,7 @@ $(BUILD)/tukuche/final.gds: $(BUILD)/tukuche/gds.md5
 	 $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/tukuche/stream.gds \
 	   -rd width=$${die% *} -rd height=$${die#* } -rd output=$(BUILD)/tukuche/sealed.gds \
 	   > $(BUILD)/tukuche/logs/11_seal.log 2>&1 || { tail -20 $(BUILD)/tukuche/logs/11_seal.log; exit 1; }
-	@$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/tukuche/metal_filled.gds -rd no_activ \
+	@$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/tukuche/metal_filled.gds -rd no_activ -rd no_metal \
 	   $(BUILD)/tukuche/sealed.gds > $(BUILD)/tukuche/logs/11_fill.log 2>&1 || { tail -20 $(BUILD)/tukuche/logs/11_fill.log; exit 1; }
 	@echo "tukuche: flow/fill_active.py"
 	@$(KLAYOUT) -zz -r flow/fill_active.py -rd input=$(BUILD)/tukuche/metal_filled.gds -rd output=$@ -rd top=tukuche \

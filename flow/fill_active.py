@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
-# fill_active.py : Activ, GatPoly and extra Metal2 fill of the chip
+# fill_active.py : Activ, GatPoly and extra metal fill of the chip
 # ----------------------------------------------------------------------------
 
+import multiprocessing
 import sys
 
 import pya
@@ -120,37 +121,113 @@ if tiles == 0:
     fail("no tile fits")
 
 # ============================================================================
-# Metal2
+# Metal1 to Metal5
 # ============================================================================
 
-# The kit's metal fill keeps 1.5 um between its squares and to the routing,
-# and left Metal2 at 33.8% of the die, under its 35% (M2 density).  A
-# second pass puts 1 um squares (M2Fil.a1) into the gaps its grid missed,
-# 0.42 um from every Metal2 shape and fill square (M2Fil.b) and 1 um from
-# transistors (M2Fil.d).
-METAL2 = 10
-M2_SQUARE = 1.0
-M2_SPACE = 0.42
-M2_TRANSISTOR = 1.0
+# The kit's metal fill, one grid of 3.5 um squares 1.5 um apart, left Metal2
+# at 33.8% of the die, under its 35% (M2.j), and Metal2 to Metal5 near 22%
+# over routed logic, under the 25% of every 800 um window (MxFil.h).  This
+# fill replaces it on these layers.  Each gap between the routes takes the
+# largest shapes that fit, then smaller ones, down to 1 um squares
+# (MxFil.a1), each placed on the gap's own best grid, 0.42 um from every
+# shape of the layer and every other fill shape (MxFil.b, MxFil.c) and 1 um
+# from transistors (MxFil.d).  Over routed logic the 2 um squares stand
+# 0.42 um apart, which fills 68% of an open area; where a tile's own metal
+# already covers 35% (the pads), they stand 0.8 um apart (51%), since the
+# closer grid took the windows over the pad ring to 75.6%, over the 75% that
+# a window allows (MxFil.k).  The die is taken in tiles, each layer in a
+# process of its own.
+METALS = (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67))
+SHAPES = ((2.0, 2.0), (1.0, 4.0), (4.0, 1.0), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0))
+SPACE = 0.42
+SPARSE_SPACE = 0.8
+DENSE_TILE = 0.35
+GRID = 0.005
+TRANSISTOR = 1.0
+METAL_TILE = 100.0
 
-taken = pya.Region()
-for datatype in (0, 2, FILL, 24):
-    index = layout.find_layer(METAL2, datatype)
-    if index is not None:
-        taken += pya.Region(top.begin_shapes_rec(index))
-taken.merge()
-taken.size(microns(layout, M2_SPACE / 2))
-transistors = pya.Region(top.begin_shapes_rec(layer(26, 0)))
-transistors.size(microns(layout, M2_TRANSISTOR))
-metal2_area = inside - taken - transistors - pya.Region(top.begin_shapes_rec(layer(METAL2, NO_FILL)))
+tile_side = microns(layout, METAL_TILE)
+reach = microns(layout, max(SPACE, TRANSISTOR) + 1.0)
+bounds = inside.bbox()
+transistor_index = layout.find_layer(26, 0)
+shape_cells = {}
+for name, number in METALS:
+    for width, height in SHAPES:
+        for space in sorted({SPACE, SPARSE_SPACE if (width, height) == SHAPES[0] else SPACE}):
+            cell = layout.create_cell(f"{name.lower()}_fill_{width:g}x{height:g}_{round(space * 100)}")
+            inset = space / 2 + GRID
+            cell.shapes(layer(number, FILL)).insert(pya.DBox(inset, inset, inset + width, inset + height).to_itype(layout.dbu))
+            shape_cells[(name, width, height, space)] = cell
 
-square = layout.create_cell("metal2_fill_square")
-half = M2_SPACE / 2
-square.shapes(layer(METAL2, FILL)).insert(pya.DBox(half, half, half + M2_SQUARE, half + M2_SQUARE).to_itype(layout.dbu))
-square_footprint = pya.Box(0, 0, microns(layout, M2_SQUARE + M2_SPACE), microns(layout, M2_SQUARE + M2_SPACE))
-top.fill_region(metal2_area, square.cell_index(), square_footprint, pya.Point(0, 0))
-squares = sum(instance.size() for instance in top.each_inst() if instance.cell_index == square.cell_index())
-print(f"fill: {squares} Metal2 squares of {M2_SQUARE} um, {squares * M2_SQUARE ** 2 / 1e6:.3f} mm2")
+
+def shapes_near(index, box):
+    region = pya.Region(top.begin_shapes_rec_touching(index, box))
+    return region & pya.Region(box)
+
+
+def metal_fill(metal):
+    """Shape and lower-left corner of every fill shape that fits on one metal layer"""
+    name, number = metal
+    scratch = layout.create_cell(f"{name.lower()}_fill_scratch")
+    no_fill_index = layout.find_layer(number, NO_FILL)
+    indexes = [index for index in (layout.find_layer(number, datatype) for datatype in (0, 2, FILL, 24))
+               if index is not None]
+    x = bounds.left
+    while x < bounds.right:
+        y = bounds.bottom
+        while y < bounds.top:
+            tile_box = pya.Box(x, y, x + tile_side, y + tile_side)
+            wide_box = tile_box.enlarged(reach, reach)
+            area = inside & pya.Region(tile_box)
+            if not area.is_empty():
+                taken = pya.Region()
+                for index in indexes:
+                    taken += shapes_near(index, wide_box)
+                taken.merge()
+                own = (taken & pya.Region(tile_box)).area() / tile_box.area()
+                taken.size(microns(layout, SPACE / 2))
+                area -= taken
+                if no_fill_index is not None:
+                    area -= shapes_near(no_fill_index, wide_box)
+                if transistor_index is not None:
+                    area -= shapes_near(transistor_index, wide_box).sized(microns(layout, TRANSISTOR))
+                for width, height in SHAPES:
+                    if area.is_empty():
+                        break
+                    space = SPARSE_SPACE if (width, height) == SHAPES[0] and own >= DENSE_TILE else SPACE
+                    footprint = pya.DBox(0, 0, width + space + 2 * GRID, height + space + 2 * GRID).to_itype(layout.dbu)
+                    left = pya.Region()
+                    scratch.fill_region(area, shape_cells[(name, width, height, space)].cell_index(), footprint, None,
+                                        left, pya.Point(0, 0), None)
+                    area = left
+            y += tile_side
+        x += tile_side
+    # Each gap's own grid starts anywhere; every shape goes to the nearest
+    # point of the kit's 5 nm drawing grid, which its footprint's margin of
+    # one grid step allows for
+    step = microns(layout, GRID)
+    placed = []
+    for instance in scratch.each_inst():
+        for trans in instance.cell_inst.each_trans():
+            placed.append((instance.cell.name, step * round(trans.disp.x / step), step * round(trans.disp.y / step)))
+    return name, placed
+
+
+# Each layer in a process of its own, forked with the layout as read
+with multiprocessing.get_context("fork").Pool(len(METALS)) as pool:
+    found = dict(pool.map(metal_fill, METALS))
+# Inserted between start_changes and end_changes, and with no bounding box
+# asked for, so that the top cell's instance tree is sorted once
+shape_area = {cell.name: width * height for (name, width, height, space), cell in shape_cells.items()}
+shape_index = {cell.name: cell.cell_index() for cell in shape_cells.values()}
+layout.start_changes()
+for name, number in METALS:
+    area = 0.0
+    for cell_name, x, y in found[name]:
+        top.insert(pya.CellInstArray(shape_index[cell_name], pya.Trans(x, y)))
+        area += shape_area[cell_name]
+    print(f"fill: {len(found[name])} {name} shapes, {area / 1e6:.3f} mm2", flush=True)
+layout.end_changes()
 
 # ============================================================================
 # Densities
@@ -160,7 +237,7 @@ print(f"fill: {squares} Metal2 squares of {M2_SQUARE} um, {squares * M2_SQUARE *
 # placements; the kit's density rules judge the result
 die = top.bbox()
 die_area = die.area() * layout.dbu ** 2
-for name, number in (("Activ", ACTIV), ("GatPoly", GATPOLY), ("Metal2", METAL2)):
+for name, number in (("Activ", ACTIV), ("GatPoly", GATPOLY)):
     total = 0.0
     for datatype in (0, FILL):
         index = layout.find_layer(number, datatype)
