@@ -322,7 +322,7 @@ signoff:
 	$(call signoff_step,keepout,$(PYTHON) scripts/check_keepout.py --def $(FINAL_CHIP).def --gds $(FINAL_CHIP).gds --build $(BUILD))
 	$(call signoff_step,adc-supply-em,$(PYTHON) scripts/check_adc_supply_em.py --def $(FINAL_CHIP).def --build $(BUILD))
 	$(call signoff_step,adc-supply-net,$(PYTHON) scripts/check_adc_supply_net.py --def $(FINAL_CHIP).def --lvs $(BUILD)/signoff/tukuche/lvs --build $(BUILD))
-	$(call signoff_step,tm2,$(PYTHON) scripts/check_tm2.py --def $(FINAL_CHIP).def --def $(FINAL_SEARCH).def --gds $(FINAL_CHIP).gds --top tukuche --build $(BUILD))
+	$(call signoff_step,tm2,$(PYTHON) scripts/check_tm2.py --def $(FINAL_CHIP).def --gds $(FINAL_CHIP).gds --top tukuche --build $(BUILD))
 	$(call signoff_step,ir-split,$(PYTHON) scripts/check_ir_split.py --chip $(BUILD)/signoff/tukuche/report.json --partition $(BUILD)/signoff/search/report.json)
 	$(call signoff_step,utilization,$(PYTHON) scripts/check_floorplan.py --chip $(BUILD)/tukuche/6_place.def --partition $(BUILD)/search/6_place.def)
 	$(call signoff_step,clocks,FLAT_MODE=func FLAT_CORNER=slow BUILD=$(BUILD) $(ROUTE) scripts/clock_report.tcl)

@@ -61,6 +61,34 @@ proc partition_diodes {} {
   }
   return $count
 }
+# Inside the partition each input port gets a diode beside its pin too, so
+# that its view lists the diode's area with the pin.  A chain input routed
+# 300 um on Metal4 and Metal5 inside the partition read a ratio of 371
+# against 200 at the chip's sign-off, where the chip's own diode beside the
+# pin did not count for the partition's wires.
+proc port_diodes {} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set inst [odb::dbInst_create $block $diode port_diode_$count]
+    [$inst findITerm A] connect $net
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+if {$::env(LEVEL) eq "search"} {
+  puts "port diodes: [port_diodes]"
+  global_connect
+  detailed_placement
+}
 if {$::env(LEVEL) eq "tukuche"} {
   puts "partition diodes: [partition_diodes]"
   global_connect

@@ -131,6 +131,30 @@ foreach iterm [$source getITerms] {
 }
 puts "clock trunk: [llength $trunk] stages, north $band_sinks(north) sinks, south $band_sinks(south) sinks"
 
+# In test mode the ring clock mux passes core_clk to the ring port's tree,
+# which is about 1.5 ns deep.  Hung on a leaf of the north tree, the ring
+# port's registers saw core_clk 1.5 ns after the other registers' mean in
+# shift mode, over the 1.2 ns that registers on port paths may differ.  The
+# mux's core_clk input takes its own tap from the north trunk stage instead,
+# with a buffer beside the mux.
+set early_muxes {u_clock_reset.u_ring_clock_mux.u_cell}
+foreach name $early_muxes {
+  set mux [$block findInst $name]
+  if {$mux eq "NULL"} {
+    error "clock trunk: no clock mux $name"
+  }
+  set pin [$mux findITerm A1]
+  if {[$pin getNet] ne $north_net} {
+    error "clock trunk: $name/A1 is not on the north tap"
+  }
+  set mux_tap [channel_buffer core_clk_north_mux sg13g2_buf_8 [[$trunk_north findITerm X] getNet] [expr {$north_y + 4 * $row_height}]]
+  $pin disconnect
+  $pin connect [[$mux_tap findITerm X] getNet]
+  lassign [$mux getLocation] mux_x mux_y
+  insert_buffer -net [[$mux_tap findITerm X] getNet] -buffer_cell sg13g2_buf_8 -location [list [micron $mux_x] [micron $mux_y]] \
+    -buffer_name core_clk_north_mux_drive -net_name core_clk_north_mux_drive_net
+}
+
 # ============================================================================
 # Trees
 # ============================================================================
