@@ -89,7 +89,8 @@
       "+test=search_reset",
       "+test=capture_reset",
       "+test=overflow",
-      "+test=last_detect"
+      "+test=last_detect",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

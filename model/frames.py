@@ -31,17 +31,17 @@ def channel_frequency(channel):
     return (channel - (CHANNELS - 1) / 2) * CHANNEL_SPACING
 
 
-def frame_octets(psdu):
+def frame_octets(psdu, sfd=SFD):
     psdu = bytes(psdu)
     if len(psdu) > 127:
         raise ValueError(f"PSDU of {len(psdu)} bytes, at most 127 fit the PHR")
-    return bytes(PREAMBLE_SYMBOLS // 2) + bytes([SFD, len(psdu)]) + psdu
+    return bytes(PREAMBLE_SYMBOLS // 2) + bytes([sfd, len(psdu)]) + psdu
 
 
-def frame_symbols(psdu):
+def frame_symbols(psdu, sfd=SFD):
     """Symbols of a whole frame, low nibble of every octet first."""
     symbols = []
-    for octet in frame_octets(psdu):
+    for octet in frame_octets(psdu, sfd):
         symbols.extend(byte_symbols(octet))
     return np.array(symbols, dtype=np.int64)
 
@@ -50,8 +50,8 @@ def symbol_chips(symbols):
     return CHIP_TABLE[np.asarray(symbols)].reshape(-1)
 
 
-def frame_chips(psdu):
-    return symbol_chips(frame_symbols(psdu))
+def frame_chips(psdu, sfd=SFD):
+    return symbol_chips(frame_symbols(psdu, sfd))
 
 
 def baseband(chips, time, chip_period=1 / CHIP_RATE):
@@ -87,7 +87,8 @@ class Frame:
 
     start is the ADC word index (fractional allowed, negative allowed) at which the
     first chip begins. amplitude is the pulse peak on each component, in ADC LSB.
-    A positive drift_ppm makes the transmitter's chips shorter.
+    A positive drift_ppm makes the transmitter's chips shorter. sfd replaces the
+    start-of-frame delimiter octet, for frames that must not decode.
     """
     channel: int
     psdu: bytes
@@ -96,6 +97,7 @@ class Frame:
     drift_ppm: float = 0.0
     amplitude: float = 64.0
     phase: float = 0.0
+    sfd: int = SFD
 
     @property
     def chip_period(self):
@@ -103,7 +105,7 @@ class Frame:
 
     @property
     def chips(self):
-        return frame_chips(self.psdu)
+        return frame_chips(self.psdu, self.sfd)
 
     @property
     def words(self):

@@ -42,7 +42,7 @@ module output_receiver (
   // ==========================================================================
 
   always @(posedge out_clk) begin
-    if (rst_n && checks_armed && last_rise >= 0.0 && clock_faults < 5) begin
+    if (rst_n && checks_armed && !test_mode_run && last_rise >= 0.0 && clock_faults < 5) begin
       if ($realtime - last_rise < 4.0 * core_period_ns - TOLERANCE_NS ||
           $realtime - last_rise > 4.0 * core_period_ns + TOLERANCE_NS) begin
         clock_faults++;
@@ -50,31 +50,31 @@ module output_receiver (
                        4.0 * core_period_ns));
       end
     end
-    if (rst_n && checks_armed && last_fall >= 0.0 && clock_faults < 5 &&
+    if (rst_n && checks_armed && !test_mode_run && last_fall >= 0.0 && clock_faults < 5 &&
         ($realtime - last_fall < 2.0 * core_period_ns - TOLERANCE_NS ||
          $realtime - last_fall > 2.0 * core_period_ns + TOLERANCE_NS)) begin
       clock_faults++;
       fail($sformatf("out_clk: low for %0.3f ns, expected %0.3f", $realtime - last_fall, 2.0 * core_period_ns));
     end
-    if (rst_n && checks_armed)
+    if (rst_n && checks_armed && !test_mode_run)
       last_rise = $realtime;
     rises++;
   end
 
   always @(negedge out_clk) begin
-    if (rst_n && checks_armed && last_rise >= 0.0 && clock_faults < 5 &&
+    if (rst_n && checks_armed && !test_mode_run && last_rise >= 0.0 && clock_faults < 5 &&
         ($realtime - last_rise < 2.0 * core_period_ns - TOLERANCE_NS ||
          $realtime - last_rise > 2.0 * core_period_ns + TOLERANCE_NS)) begin
       clock_faults++;
       fail($sformatf("out_clk: high for %0.3f ns, expected %0.3f", $realtime - last_rise, 2.0 * core_period_ns));
     end
-    if (rst_n && checks_armed)
+    if (rst_n && checks_armed && !test_mode_run)
       last_fall = $realtime;
   end
 
   // The clock keeps running outside rst_n, an OUTPUT reset included
   always @(posedge core_clk) begin
-    if (rst_n && checks_armed && release_time >= 0.0 && $realtime - release_time > 1000.0 && clock_faults < 5 &&
+    if (rst_n && checks_armed && !test_mode_run && release_time >= 0.0 && $realtime - release_time > 1000.0 && clock_faults < 5 &&
         (last_rise < 0.0 || $realtime - last_rise > 4.0 * core_period_ns + 1.0)) begin
       clock_faults++;
       fail("out_clk: stopped");

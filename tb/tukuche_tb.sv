@@ -17,6 +17,7 @@ module tukuche_tb;
   logic       core_clk = 1'b0;
   logic       adc_clk = 1'b0;
   logic       ring_clk = 1'b0;
+  logic       test_mode = 1'b0;
   logic       rst_n = 1'b1;
   logic       ring_in;
   logic       ring_out;
@@ -47,7 +48,7 @@ module tukuche_tb;
     .out_clk    (out_clk),
     .irq        (irq),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (4'b0000),
     .scan_out   (scan_out),
     .adc_vin_ip (adc_vin_ip),
@@ -114,6 +115,12 @@ module tukuche_tb;
     void'($urandom(seed));
     adc_period_ns = 25.0 / (1.0 + adc_ppm * 1.0e-6);
     host.drive_delay_ns = 5.0 + $urandom_range(30);
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+      test_mode_run = 1;
+      ring_period_ns = core_period_ns;
+      host.drive_delay_ns = 2.0;
+    end
   end
 
   // ==========================================================================
@@ -152,6 +159,11 @@ module tukuche_tb;
     real next;
     #0;
     next = $urandom_range(100000) / 1000.0;
+    // in test mode the chip's ring flops run on core_clk, and so does the host
+    while (test_mode) begin
+      @(core_clk);
+      ring_clk = core_clk;
+    end
     forever begin
       #(next - $realtime);
       ring_clk = 1'b1;
@@ -174,7 +186,7 @@ module tukuche_tb;
 
   task automatic check_reset_ports();
     if (!rst_n && checks_armed && reset_faults < 5 &&
-        (ring_out !== 1'b1 || out_clk !== 1'b0 || out_data !== 8'h00 || out_valid !== 1'b0 ||
+        (ring_out !== 1'b1 || (out_clk !== 1'b0 && !test_mode_run) || out_data !== 8'h00 || out_valid !== 1'b0 ||
          out_last !== 1'b0 || irq !== 1'b0)) begin
       reset_faults++;
       fail($sformatf("reset: ports ring_out %b out_clk %b out_data %02h out_valid %b out_last %b irq %b while rst_n is low",
@@ -342,7 +354,10 @@ module tukuche_tb;
     real lead;
     lead = 10.0 + $urandom_range(80);
     @(posedge ring_clk);
-    #(ring_period_ns - lead + 3.0 * ring_period_ns - low_ns);
+    if (test_mode)
+      #(1.0);
+    else
+      #(ring_period_ns - lead + 3.0 * ring_period_ns - low_ns);
     rst_n = 1'b0;
     checks_armed = 1;
     rx_cut_allowed = 1;
@@ -364,7 +379,7 @@ module tukuche_tb;
     rst_n = 1'b0;
     #(RESET_LOW_NS);
     @(posedge ring_clk);
-    #(ring_period_ns - 10.0 - $urandom_range(80));
+    #(test_mode ? 1.0 : ring_period_ns - 10.0 - $urandom_range(80));
     rst_n = 1'b1;
     #(1000.0 + $urandom_range(1000));
     ring_noise = 0;
@@ -420,9 +435,10 @@ module tukuche_tb;
     hyp_base = ring.txns[base_id].returned_frame[49:18];
   endtask
 
-  // The search stops after the tail, so that no detection falls between the
-  // record checks and the counter reads
-  task automatic wait_case_end(input real tail_us = 40.0);
+  // The search stops 70 us after the playback, once every dwell that holds a
+  // word of the case has ended. The chip then raises the model's detections,
+  // and none falls between the record checks and the counter reads.
+  task automatic wait_case_end(input real tail_us = 70.0);
     int id;
     while (adc_playing)
       #(1000.0);
@@ -864,6 +880,16 @@ module tukuche_tb;
     wait_case_end();
     check_records(align, 0);
     check_counters(align);
+
+    // the register file keeps the latest detection through a SEARCH reset,
+    // which clears the partition's detection outputs
+    begin
+      logic [31:0] held [$];
+      read_batch('{REG_LAST_DETECT, REG_LAST_PEAK}, held);
+      check(held[1][15:0] != 0, $sformatf("LAST_PEAK %08h after a playback", held[1]));
+      soft_reset(RESET_SEARCH);
+      expect_batch('{REG_LAST_DETECT, REG_LAST_PEAK}, held);
+    end
   endtask
 
   // CAPTURE soft resets in mid-traffic at spread phases and fill levels
@@ -1131,6 +1157,12 @@ module tukuche_tb;
 
     check_records(case_data, 0);
     check_counters(case_data);
+
+    // each read, dwell mean included, is a detection of the model at the
+    // capture start that the records gave
+    foreach (detects[s])
+      check(board.raised_by_model(case_data, detects[s], peaks[s]),
+            $sformatf("LAST_DETECT %08h LAST_PEAK %08h: no such detection in the model", detects[s], peaks[s]));
   endtask
 
   // Detections with DESPREAD_EN at 0 are discarded and not counted
@@ -1156,6 +1188,26 @@ module tukuche_tb;
                     values[0], values[1], values[2]));
   endtask
 
+  // Test mode with scan_en at 0: the ring flops run on core_clk and every
+  // domain reset follows rst_n without its synchronizer, so the ring is
+  // driven on core_clk and every unit is out of reset once rst_n is high
+  task automatic test_test_mode();
+    logic [7:0]  addresses [$];
+    logic [31:0] expected [$];
+    for (int address = 1; address < 16; address++) begin
+      addresses.push_back(8'(address));
+      expected.push_back(RESET_VALUE[address]);
+    end
+    expect_batch(addresses, expected);
+    reg_write(REG_SCRATCH, 32'h1357_9BDF);
+    reg_write(REG_CTRL, 32'h0000_5A00);
+    expect_batch('{REG_SCRATCH, REG_CTRL, REG_RESET}, '{32'h1357_9BDF, 32'h0000_5A00, 32'h0});
+    chip_reset();
+    expect_batch(addresses, expected);
+    soft_reset(RESET_SEARCH | RESET_DESPREAD | RESET_OUTPUT);
+    reg_expect(REG_RESET, 32'h0);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "ring": begin
@@ -1175,6 +1227,7 @@ module tukuche_tb;
       end
       "noise_frame": begin
         clean_case("c_noise_then_frame");
+        clean_case("g_bins_bad_sfd");
         test_despread_off();
       end
       "align": begin
@@ -1195,6 +1248,9 @@ module tukuche_tb;
       end
       "last_detect": begin
         test_last_detect();
+      end
+      "test_mode": begin
+        test_test_mode();
       end
       default:
         fail($sformatf("no test named %s", test_name));

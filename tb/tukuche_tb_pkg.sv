@@ -112,6 +112,10 @@ package tukuche_tb_pkg;
   bit checks_armed = 0;
   bit ring_noise = 0;
 
+  // In test mode a clock mux puts core_clk on out_clk, so the forwarded
+  // clock is checked in functional mode only
+  bit test_mode_run = 0;
+
   // Design figures read from ID
   int lanes = 3;
   int bin_count  = 8;
@@ -512,6 +516,27 @@ package tukuche_tb_pkg;
   // Case files
   // ==========================================================================
 
+  typedef struct {
+    int channel;
+    int bin;
+    int tag;
+    int peak;
+    int mean;
+    bit free_order;
+  } detection_t;
+
+  // Model results for one capture start: the capture took start zero words
+  // ahead of word 0 of the case
+  class StartData;
+    int          start;
+    int          detections;
+    int          ignored;
+    int          false_alarms;
+    int          frames_done;
+    detection_t  raised [$];
+    record_t     records [8][$];
+  endclass
+
   class CaseData;
     string       name;
     string       about;
@@ -530,6 +555,7 @@ package tukuche_tb_pkg;
     longint      hypotheses;
     int          channel_detections [8];
     record_t     records [8][$];
+    StartData    starts [$];
   endclass
 
   function automatic int parse_hex(string text);
@@ -554,6 +580,75 @@ package tukuche_tb_pkg;
     return count;
   endfunction
 
+  function automatic bit parse_record(string line, output int channel, output record_t record);
+    int b [6];
+    int count;
+    b = '{default: 0};
+    channel = -1;
+    void'($sscanf(line, "record %d %h %h %h %h %h %h", channel, b[0], b[1], b[2], b[3], b[4], b[5]));
+    count = word_count(line) - 1;
+    record = '0;
+    record.length = count - 1;
+    for (int k = 0; k < count - 1; k++)
+      record.bytes[8*k +: 8] = b[k];
+    return !(count < 3 || channel < 0 || channel > 7 || record_length(record_kind(record)) != count - 1);
+  endfunction
+
+  // Results of the model for every capture start
+  function automatic void load_starts(CaseData data, string folder, int design_bins);
+    int       file;
+    string    line;
+    string    key;
+    StartData start;
+    bit       ended;
+    file = $fopen($sformatf("%s/%s.bins%0d.starts", folder, data.name, design_bins), "r");
+    if (file == 0) begin
+      fail($sformatf("start file %s/%s.bins%0d.starts cannot be read", folder, data.name, design_bins));
+      return;
+    end
+    start = null;
+    ended = 0;
+    while ($fgets(line, file) > 0) begin
+      key = "";
+      if (line.len() >= 2 && line.substr(0, 1) == "//")
+        continue;
+      void'($sscanf(line, "%s", key));
+      if (key == "start") begin
+        start = new();
+        void'($sscanf(line, "start %d", start.start));
+        data.starts.push_back(start);
+      end
+      else if (key == "end")
+        ended = 1;
+      else if (start == null)
+        fail($sformatf("start file of case %s: '%s' before the first start", data.name, line));
+      else if (key == "counts")
+        void'($sscanf(line, "counts %d %d %d %d", start.detections, start.ignored, start.false_alarms,
+                      start.frames_done));
+      else if (key == "detection") begin
+        detection_t detection;
+        int         free_order;
+        void'($sscanf(line, "detection %d %d %d %d %d %d", detection.channel, detection.bin, detection.tag,
+                      detection.peak, detection.mean, free_order));
+        detection.free_order = free_order[0];
+        start.raised.push_back(detection);
+      end
+      else if (key == "record") begin
+        int      channel;
+        record_t record;
+        if (!parse_record(line, channel, record))
+          fail($sformatf("start file of case %s: unreadable line '%s'", data.name, line));
+        else
+          start.records[channel].push_back(record);
+      end
+      else
+        fail($sformatf("start file of case %s: unreadable line '%s'", data.name, line));
+    end
+    $fclose(file);
+    if (!ended || data.starts.size() == 0)
+      fail($sformatf("start file of case %s is incomplete", data.name));
+  endfunction
+
   function automatic CaseData load_case(string folder, string name, int design_bins);
     CaseData     data;
     int          file;
@@ -563,7 +658,6 @@ package tukuche_tb_pkg;
     int          number;
     logic [19:0] word;
     int          channel;
-    int          b [6];
     int          count;
 
     data = new();
@@ -631,13 +725,7 @@ package tukuche_tb_pkg;
                       data.channel_detections[6], data.channel_detections[7]));
       else if (key == "record") begin
         record_t record;
-        void'($sscanf(line, "record %d %h %h %h %h %h %h", channel, b[0], b[1], b[2], b[3], b[4], b[5]));
-        count = word_count(line) - 1;
-        record = '0;
-        record.length = count - 1;
-        for (int k = 0; k < count - 1; k++)
-          record.bytes[8*k +: 8] = b[k];
-        if (count < 3 || channel < 0 || channel > 7 || record_length(record_kind(record)) != count - 1)
+        if (!parse_record(line, channel, record))
           fail($sformatf("case %s: unreadable expected line '%s'", name, line));
         else
           data.records[channel].push_back(record);
@@ -648,6 +736,7 @@ package tukuche_tb_pkg;
     $fclose(file);
     if (!data.expected_loaded)
       fail($sformatf("expected file of case %s has no end line", name));
+    load_starts(data, folder, design_bins);
     return data;
   endfunction
 
@@ -810,6 +899,224 @@ package tukuche_tb_pkg;
       end
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Capture start
+    // ------------------------------------------------------------------------
+
+    // The ports do not show which ADC word the capture took first. It is found
+    // after a playback from reset as the capture start at which the model's
+    // results give every record. Per channel, the PHR, DATA and END records
+    // equal the model's, the DETECT record before each PHR equals the model's,
+    // and every DETECT record is a detection that the model raised, in order.
+    // Only a detection whose order against a window is free may be accepted
+    // by the chip and ignored by the model, or the other way round.
+    int start_matches [$];
+    int start_turns [$];
+    bit start_judged;
+
+    function bit same_list(input record_t a [$], input record_t b [$]);
+      if (a.size() != b.size())
+        return 0;
+      foreach (a[k])
+        if (a[k] != b[k])
+          return 0;
+      return 1;
+    endfunction
+
+    function bit detect_is(input record_t record, input detection_t detection);
+      return record.bytes[10:8] == detection.bin && {record.bytes[16], record.bytes[31:24]} == detection.tag &&
+             {record.bytes[39:32], record.bytes[47:40]} == detection.peak;
+    endfunction
+
+    // Faults of one channel at one start, each as a line of text
+    function void channel_faults(input StartData start, input int channel, output string faults [$], output int turns);
+      record_t    model_frames [$];
+      record_t    chip_frames [$];
+      record_t    model_leads [$];
+      record_t    chip_leads [$];
+      record_t    model_detects [$];
+      record_t    chip_detects [$];
+      record_t    lead;
+      detection_t raised [$];
+      int         next;
+
+      faults.delete();
+      turns = 0;
+      foreach (start.raised[d])
+        if (start.raised[d].channel == channel)
+          raised.push_back(start.raised[d]);
+
+      lead = '0;
+      foreach (start.records[channel][k]) begin
+        if (record_kind(start.records[channel][k]) == TYPE_DETECT) begin
+          lead = start.records[channel][k];
+          model_detects.push_back(lead);
+        end
+        else begin
+          model_frames.push_back(start.records[channel][k]);
+          if (record_kind(start.records[channel][k]) == TYPE_PHR)
+            model_leads.push_back(lead);
+        end
+      end
+      lead = '0;
+      foreach (rx_records[channel][k]) begin
+        if (record_kind(rx_records[channel][k]) == TYPE_DETECT) begin
+          lead = rx_records[channel][k];
+          chip_detects.push_back(lead);
+        end
+        else begin
+          chip_frames.push_back(rx_records[channel][k]);
+          if (record_kind(rx_records[channel][k]) == TYPE_PHR)
+            chip_leads.push_back(lead);
+        end
+      end
+
+      if (!same_list(chip_frames, model_frames))
+        faults.push_back($sformatf("%0d PHR, DATA and END records, the model %0d, or their bytes differ",
+                                   chip_frames.size(), model_frames.size()));
+      if (!same_list(chip_leads, model_leads))
+        foreach (chip_leads[k])
+          if (k >= model_leads.size() || chip_leads[k] != model_leads[k]) begin
+            faults.push_back($sformatf("DETECT %s before PHR %0d, the model's %s", record_text(chip_leads[k]), k,
+                                       (k < model_leads.size()) ? record_text(model_leads[k]) : "none"));
+            break;
+          end
+
+      // DETECT records against the detections raised, accepted where the model accepted
+      next = 0;
+      foreach (chip_detects[k]) begin
+        int found;
+        found = -1;
+        for (int d = next; d < raised.size(); d++)
+          if (detect_is(chip_detects[k], raised[d])) begin
+            found = d;
+            break;
+          end
+        if (found < 0) begin
+          faults.push_back($sformatf("DETECT %s is not a detection of the model", record_text(chip_detects[k])));
+          return;
+        end
+        for (int d = next; d <= found; d++) begin
+          bit accepted;
+          accepted = 0;
+          foreach (model_detects[m])
+            if (detect_is(model_detects[m], raised[d]))
+              accepted = 1;
+          if (accepted != (d == found)) begin
+            if (raised[d].free_order)
+              turns++;
+            else
+              faults.push_back($sformatf("detection bin %0d tag %0d peak %0d %s by the chip, not by the model",
+                                         raised[d].bin, raised[d].tag, raised[d].peak,
+                                         (d == found) ? "accepted" : "ignored"));
+          end
+        end
+        next = found + 1;
+      end
+      for (int d = next; d < raised.size(); d++)
+        foreach (model_detects[m])
+          if (detect_is(model_detects[m], raised[d])) begin
+            if (raised[d].free_order)
+              turns++;
+            else
+              faults.push_back($sformatf("detection bin %0d tag %0d peak %0d accepted by the model, no DETECT record",
+                                         raised[d].bin, raised[d].tag, raised[d].peak));
+          end
+    endfunction
+
+    function void match_starts(input CaseData data);
+      int best;
+      int best_faults;
+
+      start_matches.delete();
+      start_turns.delete();
+      start_judged = 1;
+      best = 0;
+      best_faults = 1 << 30;
+      foreach (data.starts[s]) begin
+        int    count;
+        int    turns;
+        string faults [$];
+        int    channel_turns;
+        count = 0;
+        turns = 0;
+        for (int channel = 0; channel < 8; channel++) begin
+          channel_faults(data.starts[s], channel, faults, channel_turns);
+          count += faults.size();
+          turns += channel_turns;
+        end
+        if (count == 0) begin
+          start_matches.push_back(s);
+          start_turns.push_back(turns);
+        end
+        if (count < best_faults) begin
+          best = s;
+          best_faults = count;
+        end
+      end
+
+      if (start_matches.size() > 0) begin
+        string text;
+        text = "";
+        foreach (start_matches[k])
+          text = {text, $sformatf(" %0d words (%0d detections in the other free order)",
+                                  data.starts[start_matches[k]].start, start_turns[k])};
+        $display("CAPTURE START %s: the records agree with the model at a start of%s", data.name, text);
+        return;
+      end
+
+      fail($sformatf("%s: no capture start of %0d to %0d words gives the records received", data.name,
+                     data.starts[0].start, data.starts[data.starts.size() - 1].start));
+      for (int channel = 0; channel < 8; channel++) begin
+        string faults [$];
+        int    channel_turns;
+        channel_faults(data.starts[best], channel, faults, channel_turns);
+        foreach (faults[k])
+          $display("  start %0d channel %0d: %s", data.starts[best].start, channel, faults[k]);
+      end
+    endfunction
+
+    // A LAST_DETECT and LAST_PEAK pair that a matched start raised
+    function bit raised_by_model(input CaseData data, input logic [31:0] last_detect, input logic [31:0] last_peak);
+      foreach (start_matches[k])
+        foreach (data.starts[start_matches[k]].raised[d])
+          if (register_pair(data.starts[start_matches[k]].raised[d]) == {last_detect, last_peak})
+            return 1;
+      return 0;
+    endfunction
+
+    function logic [63:0] register_pair(input detection_t detection);
+      return {15'h0, 9'(detection.tag), 1'b0, 3'(detection.bin), 1'b0, 3'(detection.channel),
+              16'(detection.mean), 16'(detection.peak)};
+    endfunction
+
+    // Counters, LAST_DETECT and LAST_PEAK against a matched start. The search
+    // raises exactly the model's detections, and a detection judged in the
+    // other free order moves a count into or out of DETECT_IGNORED. A context
+    // that searches for the SFD at the end of the model's tail may still be
+    // searching when the counters are read, so FALSE_ALARMS is not compared.
+    function void check_start_counters(input CaseData data, input logic [31:0] count_detect,
+                                       input logic [31:0] count_frame, input logic [31:0] last_detect,
+                                       input logic [31:0] last_peak);
+      bit found;
+      found = 0;
+      if (!start_judged || start_matches.size() == 0)
+        return;
+      foreach (start_matches[k]) begin
+        StartData start;
+        bit       same;
+        start = data.starts[start_matches[k]];
+        same = count_frame[31:16] == start.frames_done && count_detect[15:0] == start.detections;
+        if (start_turns[k] == 0)
+          same &= count_detect[31:16] == start.ignored;
+        if (start.raised.size() > 0)
+          same &= {last_detect, last_peak} == register_pair(start.raised[start.raised.size() - 1]);
+        found |= same;
+      end
+      check(found, $sformatf("%s: COUNT_DETECT %08h COUNT_FRAME %08h LAST_DETECT %08h LAST_PEAK %08h differ from the model at the capture start found",
+                             data.name, count_detect, count_frame, last_detect, last_peak));
+    endfunction
+
     // Every frame of the model decoded, in order, with nothing else; lenient
     // allows cut frames and lost frames but no wrong complete frame
     function void check_records(input CaseData data, input bit lenient, input bit drops = 0);
@@ -824,6 +1131,8 @@ package tukuche_tb_pkg;
       frames_expected = 0;
       detect_records = 0;
       tag_phases.delete();
+      start_judged = 0;
+      start_matches.delete();
       for (int channel = 0; channel < 8; channel++) begin
         label = $sformatf("%s channel %0d", data.name, channel);
         frames_of(data.records[channel], {label, " model"}, 0, 0, expected_frames, loose_expected);
@@ -876,6 +1185,8 @@ package tukuche_tb_pkg;
       end
       $display("RECORDS %s: %0d of %0d frames decoded as the model, %0d DETECT records, %0d records in all",
                data.name, frames_matched, frames_expected, detect_records, rx_record_count);
+      if (!lenient && tags_from_reset)
+        match_starts(data);
     endfunction
 
     // Counters and status after a clean playback, from the values read
@@ -944,6 +1255,7 @@ package tukuche_tb_pkg;
       for (int channel = 0; channel < 8; channel++)
         check(context_state[2*channel +: 2] != 2'b11, $sformatf("CONTEXT_STATE %08h", context_state));
       check(context_state[31:16] == 0, $sformatf("CONTEXT_STATE %08h", context_state));
+      check_start_counters(data, count_detect, count_frame, last_detect, last_peak);
     endfunction
 
 
