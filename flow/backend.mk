@@ -2,7 +2,7 @@
 # backend.mk : clock tree, routing, GDS and partition views
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route finish gds views
+.PHONY: cts route finish gds views routed_picture
 
 cts:    search_cts tukuche_cts
 route:  search_route tukuche_route
@@ -145,3 +145,18 @@ $(BUILD)/search/search_typ.lib: $(BUILD)/search/views.md5
 	$(call route,search,flow/views.tcl,IN_DB=$(BUILD)/search/final.odb CORNER=typ CORNER_LIB_FILES="$(search_TYP_LIBS)" OUT_LIB=$@,$(BUILD)/search/views_typ,$(BUILD)/search/logs/12_views_typ.log)
 $(BUILD)/search/search_fast.lib: $(BUILD)/search/views.md5
 	$(call route,search,flow/views.tcl,IN_DB=$(BUILD)/search/final.odb CORNER=fast CORNER_LIB_FILES="$(search_FAST_LIBS)" OUT_LIB=$@,$(BUILD)/search/views_fast,$(BUILD)/search/logs/12_views_fast.log)
+
+# ============================================================================
+# Picture of the routed chip
+# ============================================================================
+
+# The README's picture: the routed chip with the partition as a block,
+# reduced to 64 colours
+CONVERT ?= convert
+routed_picture: doc/images/tukuche_routed.png
+doc/images/tukuche_routed.png: $(BUILD)/tukuche/final.def flow/picture.tcl
+	@echo "tukuche: routed picture"
+	@LEF_FILES="$(tukuche_LEFS) $(filter %.lef,$(tukuche_VIEWS))" IN_DEF=$< OUT_PNG=$(BUILD)/tukuche/tukuche_routed.png \
+	 QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	 > $(BUILD)/tukuche/logs/picture_routed.log 2>&1 || { tail -20 $(BUILD)/tukuche/logs/picture_routed.log; exit 1; }
+	@$(CONVERT) $(BUILD)/tukuche/tukuche_routed.png -resize 1100x1100 -colors 64 PNG8:$@
