@@ -116,3 +116,69 @@ cause and fix.
      - \-
      - \-
      - \-
+   * - route-s2
+     - search
+     - 13419f4 RTL, flow of a3bfe26
+     - extracted
+     - +0.459 (sign-off +0.673)
+     - 0.00
+     - +0.080 (sign-off +0.094)
+     - 1
+     - 0
+     - 701,890
+     - whole-signoff
+   * - route-t12
+     - tukuche
+     - dfdbfb4 RTL, flow of d6e9f97
+     - extracted
+     - +0.528
+     - 0.00
+     - +0.111
+     - 5
+     - 0
+     - 600,735
+     - whole-signoff
+   * - route-t13
+     - tukuche
+     - flow of 97c6fc4
+     - global route
+     - +0.367
+     - 0.00
+     - +0.061
+     - 17
+     - \-
+     - 600,394
+     - whole-signoff
+   * - route-t14
+     - tukuche
+     - flow of 111c419
+     - extracted
+     - +0.940
+     - 0.00
+     - +0.046
+     - 2
+     - 0
+     - 602,118
+     - whole-signoff
+   * - route-t15
+     - tukuche
+     - flow of ad98165
+     - extracted
+     - +0.677
+     - 0.00
+     - +0.089
+     - 0
+     - 0
+     - 598,489
+     - whole-signoff
+   * - route-t16
+     - both
+     - flow of c829793
+     - extracted
+     - +0.681 (sign-off +0.940)
+     - 0.00
+     - +0.027 (sign-off +0.049)
+     - 5
+     - 0
+     - 595,671
+     - whole-signoff
