@@ -189,6 +189,37 @@ The bench also showed two test-mode behaviours that the specification's
 port tables leave open: a CAPTURE soft reset does not reach the write side
 in test mode, and out_clk carries core_clk in test mode while rst_n is low.
 
-6. Project checks
-=================
+6. make signoff
+===============
 
+``make signoff THREADS=8`` on a clean checkout of commit a02c441 (run
+signoff-make) passed all 18 steps in 62 minutes. The layout was up to date,
+both sign-off runs passed again with the record check (search 29 checks,
+tukuche 31), and the project's checks gave the results in the following
+table.
+
+=========================  =============================================================
+Step                       Result
+=========================  =============================================================
+keep-out                   0 faults on the DEF and the filled GDS; 31 drawn shapes
+                           within 30 um, all of ADC nets
+ADC supply EM, 12 mA       0 faults (10 um wires, 441-cut Via2 arrays)
+ADC supply nets            0 faults in the DEF and in the sign-off LVS extraction
+TM2.bR                     0 places closer than 5 um (DEF and GDS)
+IR split                   VDD 0.416 + 0.034 = 0.450%, VSS 0.305 + 0.024 = 0.329%
+utilization, placed        chip flat 50.9%, chip own 46.5%, search own 58.5%
+clock report, slow         insertion 2.492 ns, skew 0.379 ns over 12,221 register
+                           clock pins, SRAM clock pins 1.956 to 2.099 ns
+flat timing, func          setup +0.798 / +1.748 / +2.212 ns, hold +0.109 / +0.061 /
+                           +0.021 ns (slow / typical / fast)
+flat timing, shift         setup +1.244 / +5.958 / +8.498 ns, hold +0.109 / +0.061 /
+                           +0.021 ns
+scan shift                 4 chains of 3,180 and 3,181 flops, 0 mismatches
+start-up, four states      15,000 reads over 3,000 cycles, 0 unknown
+=========================  =============================================================
+
+Flat timing reads both levels' sign-off netlists and parasitics; 59 drivers
+have no parasitics there and are timed without wire load. Flat hold at the
+fast corner (+0.021 ns) is below the level-by-level figures (+0.049 ns at
+the chip, +0.098 ns in the partition). The routed chip is at 51.9% flat
+utilization.

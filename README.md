@@ -39,8 +39,9 @@ names another run; `runs/runs.rst` lists every run.
 | Bench | every run passes | 12 of 12 runs, RTL and both netlists from four starts | signoff-t16 bench, gatesim |
 | Coverage | 90% of lines and branches | chip 99.1% / 98.8%, partition 98.8% / 97.7% | signoff-t16, signoff-s3 |
 | Mutants | 26 of 30; 14 of 20 control | chip 28 / 17, partition 26 / 18 | signoff-t16, signoff-s3 |
-| Insertion delay, core_clk | at most 3.5 ns from the pad | see `make signoff` below | signoff-make |
-| Skew, core_clk | at most 0.6 ns | see `make signoff` below | signoff-make |
+| Insertion delay, core_clk | at most 3.5 ns from the pad | 2.492 ns, both levels flat, slow corner | signoff-make |
+| Skew, core_clk | at most 0.6 ns | 0.379 ns between registers of both levels; SRAM clock pins 1.956 to 2.099 ns | signoff-make |
+| Flat timing, both levels | 0 ns or more | func: setup +0.798 ns slow, hold +0.021 ns fast; shift: setup +1.244 ns, hold +0.021 ns | signoff-make |
 | Utilization, flat | 52% | 51.9% routed, 50.9% placed; search own 58.5% placed | route-t16 |
 | Static IR | 2% chip, 1% partition, 3% in all | chip VDD 0.416%, VSS 0.305%; partition VDD 0.034%, VSS 0.024% | signoff-t16, signoff-s3 |
 | Power, workload | - | chip 98.8 mW (pads 36.5 mW), partition 23.0 mW, typical corner | signoff-t16, signoff-s3 |
@@ -67,6 +68,12 @@ analog pads are timed on their typical-only views.
   the model.
 - At the chip level the partition is checked as a black box on the strength
   of its own clean run; its inner layout is checked by the partition's run.
+- The flat timing session leaves 59 drivers without parasitics (nets that
+  the sign-off extraction does not list); their paths are timed without
+  wire load.
+- The clock-path slew script measures nothing, since the constraints set no
+  clock-path slew limit; sign-off's clocks check holds clock pins to 150 ps
+  at the typical corner (worst 56.5 ps at the chip).
 
 ## Build and test
 
@@ -83,7 +90,13 @@ floorplan check and the equivalence check of the partition. A run of
 
 `make signoff` rebuilds both levels from the sources, runs `signoff` whole
 on the partition and then on the chip, and runs the project's own checks on
-the final layouts; each step logs to `build/signoff-steps/`.
+the final layouts; each step logs to `build/signoff-steps/`. Its run on a
+clean checkout of commit a02c441 (signoff-make) passed all 18 steps in 62
+minutes: sign-off PASS on search (29 checks, record included) and on tukuche
+(31 checks), then the keep-out, ADC supply EM and nets (DEF and LVS
+extraction), TM2.bR, IR split (VDD 0.450%, VSS 0.329% in all), placed
+utilization, clock report, flat timing in both modes at three corners, scan
+shift and four-state start-up.
 
 Tools needed: the `signoff` sign-off command, Verilator, OpenROAD, KLayout,
 Python 3 with NumPy, GNU make, ImageMagick for the picture, the IHP SG13G2
