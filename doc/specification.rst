@@ -272,17 +272,19 @@ Core side                                                     about 1,830 um
 ============================================================  ==============
 
 The floorplan scripts derive both outlines from the synthesized cell area,
-counting every flop at its scan twin's area and allowing 8% for cells that
-placement adds. The partition is sized for 60% of its own core and the chip
-for 52% flat. With the cell counts of the runs record (about 53,000 cells in
-place of the estimate's 32,000) this gives a partition core of 1,700 x 979 um
-and a chip core of about 1,960 to 1,980 um square, each recomputed at every
-synthesis until RTL freeze fixes it.
+counting every flop at its scan twin's area. The partition is sized for 60%
+of its own core. The chip is sized for 52% flat on the routed chip: its own
+cells grow by 9% and the placed partition's by 5% from scan to routing, as
+the first routed runs measured (8.7% and 4.3%). With the cell counts of the
+runs record (about 53,000 cells in place of the estimate's 32,000) this
+gives a partition core of 1,700 x 979 um and a chip core of 1,991.52 x
+1,988.28 um, fixed at RTL freeze. The routed chip is at 51.9% flat.
 
 The die side is the core side plus 760 um. On each side that margin holds the
 70 um seal-ring offset, the 70 um bond pad, the 180 um pad cell and a 60 um
-band for the core power ring, which gives about 2,590 um. Between the corner
-cells each side has 1,950 um for 16 pads of 80 um, a pitch of about 122 um.
+band for the core power ring, which gives 2,752 um (7.57 mm2). Between the
+corner cells each side has 2,112 um for 16 pads of 80 um, a pitch of
+132 um.
 
 6.2 Arrangement
 ---------------
