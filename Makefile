@@ -53,6 +53,8 @@ export DONT_USE
 
 include tools/tools.mk
 include views/views.mk
+include eco/eco.mk
+include tests/unit/unit.mk
 
 # ============================================================================
 # Levels
@@ -281,26 +283,45 @@ clean:
 # Sign-off
 # ============================================================================
 
-# Both levels from the sources to GDS, a whole sign-off run of the partition
-# and then of the chip, and the project's own checks on the final layouts:
-# the ADC keep-out, the ADC supply's nets and current density, TopMetal2
-# spacing, the IR split of both levels, utilization, insertion delay, skew
-# and clock slew across both levels, flat timing and the port and ADC
-# timing in every mode and corner, the scan shift, the four-state start-up,
-# the pad list against the routed chip and the hand-off folder.  Every step
-# runs, each logs to $(BUILD)/signoff-steps/STEP.log and adds its result to
-# steps.txt there; the target fails if any step did.
-SIGNOFF_STEPS = layout signoff-search signoff-tukuche keepout adc-supply-em adc-supply-net tm2 ir-split \
+# Both levels from the sources to GDS, ECO 1 on the released chip, a whole
+# sign-off run of the partition and then of the chip, and the project's own
+# checks on the final layouts: the ADC keep-out, the ADC supply's nets and
+# current density, TopMetal2 spacing, the IR split of both levels,
+# utilization, insertion delay, skew and clock slew across both levels, flat
+# timing and the port and ADC timing in every mode and corner, the scan
+# shift, the four-state start-up, the pad list against the routed chip, the
+# hand-off folder, the unit testbenches and the break region's derivation.
+# Every step runs, each logs to $(SIGNOFF_LOGS)/STEP.log and adds its result
+# to steps.txt there; the target fails if any step did.
+#
+# SIGNOFF_CHIP names the chip's sign-off configuration and build folder:
+# tukuche-eco1 (release 1.1, the default) or tukuche (release 1.0, make
+# signoff-1.0).
+SIGNOFF_CHIP ?= tukuche-eco1
+ifeq ($(filter $(SIGNOFF_CHIP),tukuche tukuche-eco1),)
+  $(error SIGNOFF_CHIP is $(SIGNOFF_CHIP), neither tukuche nor tukuche-eco1)
+endif
+SIGNOFF_STEPS = layout signoff-search signoff-$(SIGNOFF_CHIP) keepout adc-supply-em adc-supply-net tm2 ir-split \
                 utilization clocks flat-func-slow flat-func-typical flat-func-fast flat-shift-slow flat-shift-typical \
                 flat-shift-fast port-func-slow port-func-typical port-func-fast port-shift-slow port-shift-typical \
-                port-shift-fast scan-shift startup pad-list handoff
-SIGNOFF_LOGS  = $(BUILD)/signoff-steps
+                port-shift-fast scan-shift startup pad-list handoff unit breaks
+SIGNOFF_LOGS  = $(BUILD)/signoff-steps/$(SIGNOFF_CHIP)
 
 # A release run gives SIGNOFF_FLAGS=--release, which holds both levels to
 # the release bars
 SIGNOFF_FLAGS ?=
-FINAL_CHIP    = $(BUILD)/tukuche/final
+CHIP_DIR      = $(BUILD)/$(SIGNOFF_CHIP)
+CHIP_SIGNOFF  = $(BUILD)/signoff/$(SIGNOFF_CHIP)
+FINAL_CHIP    = $(CHIP_DIR)/final
 FINAL_SEARCH  = $(BUILD)/search/final
+SIGNOFF_LAYOUT = adc_views search_views search_gds search_finish tukuche_finish tukuche_gds \
+                 $(if $(filter tukuche-eco1,$(SIGNOFF_CHIP)),eco)
+
+# The chip's signed-off netlist and parasitics for the flat and port timing
+corner_name = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typical,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
+corner_spef = $(CHIP_SIGNOFF)/parasitics/$(call corner_name,$(1)).spef
+FLAT_CHIP   = CHIP_NETLIST=$(CHIP_SIGNOFF)/layout/final.v
+PORT_CHIP   = CHIP_NETLIST=$(FINAL_CHIP).v CHIP_PARASITICS=$(CHIP_SIGNOFF)/parasitics
 
 # $(call signoff_step,step,command)
 define signoff_step
@@ -315,29 +336,32 @@ endef
 
 # $(call flat_step,mode,corner)
 define flat_step
-	$(call signoff_step,flat-$(1)-$(2),FLAT_MODE=$(1) FLAT_CORNER=$(2) BUILD=$(BUILD) $(ROUTE) scripts/flat_timing.tcl)
+	$(call signoff_step,flat-$(1)-$(2),FLAT_MODE=$(1) FLAT_CORNER=$(2) BUILD=$(BUILD) $(FLAT_CHIP) CHIP_SPEF=$(call corner_spef,$(2)) $(ROUTE) scripts/flat_timing.tcl)
 endef
 
 # $(call port_step,mode,corner)
 define port_step
-	$(call signoff_step,port-$(1)-$(2),mkdir -p $(BUILD)/port_timing && PORT_MODE=$(1) PORT_CORNER=$(2) BUILD=$(BUILD) REPORTS=$(BUILD)/port_timing $(ROUTE) scripts/port_timing.tcl)
+	$(call signoff_step,port-$(1)-$(2),mkdir -p $(BUILD)/port_timing && PORT_MODE=$(1) PORT_CORNER=$(2) BUILD=$(BUILD) $(PORT_CHIP) REPORTS=$(BUILD)/port_timing $(ROUTE) scripts/port_timing.tcl)
 endef
 
-.PHONY: signoff
+.PHONY: signoff signoff-1.0
+signoff-1.0:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_CHIP=tukuche
+
 signoff:
 	@test "$(BUILD)" = build || { echo "signoff: BUILD is $(BUILD); the sign-off configurations read build/"; exit 1; }
 	@test "$(PARTITION_VIEWS)" = routed || { echo "signoff: the chip is signed off on the routed partition's views"; exit 1; }
 	@rm -rf $(SIGNOFF_LOGS)
-	$(call signoff_step,layout,$(MAKE) --no-print-directory adc_views search_views search_gds search_finish tukuche_finish tukuche_gds)
+	$(call signoff_step,layout,$(MAKE) --no-print-directory $(SIGNOFF_LAYOUT))
 	$(call signoff_step,signoff-search,signoff run signoff/search.toml -j $(THREADS) $(SIGNOFF_FLAGS))
-	$(call signoff_step,signoff-tukuche,signoff run signoff/tukuche.toml -j $(THREADS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,signoff-$(SIGNOFF_CHIP),signoff run signoff/$(SIGNOFF_CHIP).toml -j $(THREADS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,keepout,$(PYTHON) scripts/check_keepout.py --def $(FINAL_CHIP).def --gds $(FINAL_CHIP).gds --build $(BUILD))
 	$(call signoff_step,adc-supply-em,$(PYTHON) scripts/check_adc_supply_em.py --def $(FINAL_CHIP).def --build $(BUILD))
-	$(call signoff_step,adc-supply-net,$(PYTHON) scripts/check_adc_supply_net.py --def $(FINAL_CHIP).def --lvs $(BUILD)/signoff/tukuche/lvs --build $(BUILD))
+	$(call signoff_step,adc-supply-net,$(PYTHON) scripts/check_adc_supply_net.py --def $(FINAL_CHIP).def --lvs $(CHIP_SIGNOFF)/lvs --build $(BUILD))
 	$(call signoff_step,tm2,$(PYTHON) scripts/check_tm2.py --def $(FINAL_CHIP).def --gds $(FINAL_CHIP).gds --top tukuche --build $(BUILD))
-	$(call signoff_step,ir-split,$(PYTHON) scripts/check_ir_split.py --chip $(BUILD)/signoff/tukuche/report.json --partition $(BUILD)/signoff/search/report.json)
+	$(call signoff_step,ir-split,$(PYTHON) scripts/check_ir_split.py --chip $(CHIP_SIGNOFF)/report.json --partition $(BUILD)/signoff/search/report.json)
 	$(call signoff_step,utilization,$(PYTHON) scripts/check_floorplan.py --chip $(BUILD)/tukuche/6_place.def --partition $(BUILD)/search/6_place.def)
-	$(call signoff_step,clocks,FLAT_MODE=func FLAT_CORNER=slow BUILD=$(BUILD) $(ROUTE) scripts/clock_report.tcl)
+	$(call signoff_step,clocks,FLAT_MODE=func FLAT_CORNER=slow BUILD=$(BUILD) $(FLAT_CHIP) CHIP_SPEF=$(call corner_spef,slow) $(ROUTE) scripts/clock_report.tcl)
 	$(call flat_step,func,slow)
 	$(call flat_step,func,typical)
 	$(call flat_step,func,fast)
@@ -353,7 +377,9 @@ signoff:
 	$(call signoff_step,scan-shift,$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_CHIP).v --netlist $(FINAL_SEARCH).v --chains $(BUILD)/tukuche/scan_chains.txt --out $(BUILD)/scan_shift)
 	$(call signoff_step,startup,$(PYTHON) scripts/startup_sim.py --netlist $(FINAL_CHIP).v --netlist $(FINAL_SEARCH).v --out $(BUILD)/startup)
 	$(call signoff_step,pad-list,$(PYTHON) scripts/pad_list.py --def $(FINAL_CHIP).def --build $(BUILD) --check doc/pads.rst)
-	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff HANDOFF_CHIP=$(CHIP_DIR))
+	$(call signoff_step,unit,$(MAKE) --no-print-directory unit)
+	$(call signoff_step,breaks,$(PYTHON) -m model.breaks --check)
 	@echo "signoff: $$(grep -c ' passed ' $(SIGNOFF_LOGS)/steps.txt) of $$(wc -l < $(SIGNOFF_LOGS)/steps.txt) steps passed"
 	@! grep -q ' failed ' $(SIGNOFF_LOGS)/steps.txt
 

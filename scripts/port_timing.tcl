@@ -60,8 +60,8 @@ set inputs [list \
   "SRAM library"         $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib \
   "ADC view"             $adc_lib \
   "partition view"       $port_build/search/search_$view_corner.lib \
-  "chip netlist"         $port_build/tukuche/final.v \
-  "chip parasitics"      $port_build/signoff/tukuche/parasitics/$signoff_corner.spef \
+  "chip netlist"         [expr {[info exists ::env(CHIP_NETLIST)] ? $::env(CHIP_NETLIST) : "$port_build/tukuche/final.v"}] \
+  "chip parasitics"      [expr {[info exists ::env(CHIP_PARASITICS)] ? $::env(CHIP_PARASITICS) : "$port_build/signoff/tukuche/parasitics"}]/$signoff_corner.spef \
   "constraints"          $port_sdc \
   "chip scan chains"     [expr {[info exists ::env(CHIP_SCAN_CHAINS)] ? $::env(CHIP_SCAN_CHAINS) : "$port_build/tukuche/scan_chains.txt"}] \
   "partition scan chains" [expr {[info exists ::env(PARTITION_SCAN_CHAINS)] ? $::env(PARTITION_SCAN_CHAINS) : "$port_build/search/scan_chains.txt"}]]
