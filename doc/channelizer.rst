@@ -311,6 +311,16 @@ The channelizer then treats the next word it pops as word 0 and the next
 output as n = 0. The capture FIFO must be reset with it, so that the first
 word popped is the first word written after reset.
 
+A CAPTURE soft reset resets the capture FIFO alone, and the channelizer goes
+on with its frame phase and tags. A frame in progress when the FIFO's read
+side enters reset still pops its remaining slots. The FIFO in reset shows a
+count of 0 and a read pointer of 0, so each of these pops takes memory word
+0, a stale word from before the reset. The samples of that frame leave at
+their usual clocks, which can fall after the read side's release, and the
+next frame starts once 8 words written after the release are visible. The
+despreader's handling of this break is given in the Tukuche-PS Interface
+Description, section 3.4.
+
 The word and channel histories (1,348 flops) have no reset. Each history
 counts the entries shifted in since reset, and a tap reads as zero until an
 entry taken after reset has reached it. The start-up therefore equals that

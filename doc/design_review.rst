@@ -13,8 +13,10 @@ Tukuche-PS Design Review
 The plan was reviewed against the requirements by readers who had no part in
 it. Each reader worked concrete cases through the plan and reported only
 faults that a failing case shows. A second review of the plan added rows S1 to
-S4. Each row below gives the failing case, its severity, the fix now in the
-specification, and the test or run that covers it. The status column says
+S4. Rows E1 to E3 are faults found in the plan of ECO 1 (release 1.1, the
+capture break of the Tukuche-PS Interface Description, section 3.4). Each row
+below gives the failing case, its severity, the fix now in the specification,
+and the test or run that covers it. The status column says
 whether that test exists and has been run, and is updated with each landing.
 The statuses below come from the runs of commit ffb3b73 (release-1.0 and the
 bench runs of its sign-off) unless a row names another run.
@@ -202,3 +204,42 @@ The findings are listed in the following table.
      - Channelizer unit bench at nominal and 0.5% fast rates; chip bench, no
        capture overflow.
      - passed: channelizer unit bench (largest fill 9); bench runs at +-0.5%
+   * - E1
+     - high
+     - Two capture breaks 50 to 72 tags apart. If the second break started a
+       region of its own, a context whose detection arrives late would decide
+       its windows across the first break after the second is marked, find
+       them outside every region and decode a garbled symbol.
+     - A break within 512 tags of the last one extends the region up to seven
+       tags after its own first tag and never moves the region's first tag.
+       The region is cleared 512 tags after the last break.
+     - Chip bench run break_extend, two CAPTURE resets 50 to 72 tags apart
+       with a late detection across the first, against the model.
+     - open: bench run break_extend not yet run
+   * - E2
+     - high
+     - CTRL.CAPTURE_EN cleared and set again in mid-traffic. The capture FIFO
+       keeps up to 7 old words, and the next frame mixes them with new ones,
+       so a plan that marks a break only at a CAPTURE reset decodes windows
+       across the pause.
+     - Clearing CAPTURE_EN while capture runs marks a break as a CAPTURE reset
+       does, and its first tag is the first sample after CAPTURE_EN is set
+       again.
+     - Chip bench run break_pause, CAPTURE_EN cleared and set in mid-frame;
+       derivation check, pauses that keep 0 to 7 old words.
+     - open: bench run break_pause not yet run; derivation check passed on the
+       ECO 1 working tree (pauses need up to 8 tags)
+   * - E3
+     - high
+     - A region shorter than 8 tags. A CAPTURE reset that enters the read
+       side in clock 0 of a frame of phase 0 makes that frame pop eight stale
+       words and give B, and tag B + 7 still holds them. A region of 7 tags
+       misses such a tag in 1,631 of 9,640 break phases.
+     - Region of 8 tags, B to B + 7, derived from the channelizer's
+       arithmetic in the Tukuche-PS Interface Description, section 3.4.
+     - Derivation check ``python3 -m model.breaks --check`` over every frame
+       phase of a CAPTURE reset and a CAPTURE_EN pause, seen to fail with
+       ``--region 7``; chip bench runs break_states, break_extend and
+       break_pause.
+     - passed: derivation check on the ECO 1 working tree, worst case 8 tags,
+       fails with a region of 7; bench runs open

@@ -74,6 +74,10 @@ Port                    Width  Dir   Function
 ``sts_false_alarm``     1      out   pulse: a context was abandoned without a frame
 ``sts_frame_done``      1      out   pulse: END 0x01 was emitted
 ``sts_context_state``   16     out   bits [2c+1:2c]: 0 idle, 1 SFD search, 2 PHR/PSDU
+``brk_valid``           1      in    a break region is held (section 4)
+``brk_tag``             9      in    newest tag of the sample stream, from channel 0
+``brk_first_age``       9      in    age in tags of the region's first tag, saturates at 511
+``brk_last_age``        9      in    age in tags of the first tag of the region's last break
 ======================  =====  ====  ======================================================
 
 Every bit of ``hist_rd_data`` is captured in a flop with no logic in front of it,
@@ -132,16 +136,20 @@ is odd.
 The scheduler starts a window only when it has been written. With
 w = ``hist_written_tag`` (registered for one clock), the lag is
 L = (w - 64 - u) mod 512. The history holds 512 samples per channel, so a context
-whose window has fallen far behind would read overwritten words. The rules are
-given in the table below.
+whose window has fallen far behind would read overwritten words. A window must
+also not be decoded when it holds a sample of a capture break region
+(Tukuche-PS Interface Description, section 3.4). The rules are given in the
+table below.
 
-=============  ===================================================================
-Lag L          Action
-=============  ===================================================================
-0 to 384       window is written and still held, the engine may start it
-385 to 446     context has fallen more than 384 samples behind and is abandoned
-447 to 511     window is not written yet, the context waits
-=============  ===================================================================
+=============  ======================  ===========================================================
+Lag L          Break region            Action
+=============  ======================  ===========================================================
+0 to 384       window holds no tag     window is written and still held, the engine may start it
+0 to 384       window holds a tag      the engine's job is cancelled, then the context is abandoned
+385 to 446     any                     context has fallen more than 384 samples behind and is
+                                       abandoned
+447 to 511     any                     window is not written yet, the context waits
+=============  ======================  ===========================================================
 
 A lag of 447 is a context whose first sample u is one after the newest
 written sample. That happens when a detection's peak is the last sample of
@@ -157,6 +165,23 @@ arrives when the newest written sample is 450 to 511 samples after its peak.
 A detection must arrive within 512 samples of its peak, because a later one
 wraps into the waiting band.
 No window is started before ``hist_written_valid`` has been seen.
+
+The break region comes from the top level as ages in tags, counted from
+``brk_tag``. It holds the ages ``brk_last_age`` - 7 to ``brk_first_age``,
+that is the tags from its first break's tag to seven tags after its last
+break's. The newest sample of the window has the age
+a = ((``brk_tag`` - w) mod 512) + L, and the window holds a tag of the region
+when ``brk_valid`` is 1, a <= ``brk_first_age`` and a + 71 >= ``brk_last_age``
+(64 samples of the window and 7 tags of the last break). The engine is
+started on a written window as before, and the window of its job is checked
+in every clock from the one after the start until the engine has finished.
+A hit cancels the job, so its symbol is discarded and the context is not
+updated, and sets the scheduler's copy of the window start to a start of lag
+410. When the job ends, the scheduler abandons the context by the rule for a
+context that has fallen behind. The lag of a running job stays below 400,
+so the check ignores the copy once it is set. A break marked while the job
+runs still acts on it. A window that holds no region tag is decoded as
+before, as is every window while ``brk_valid`` is 0.
 
 5. Chip detection
 =================
@@ -290,6 +315,15 @@ its last sample is written, when all eight channels wait at once. When a detecti
 the detection, and the order is free. Outside that band the RTL matches the
 reference model.
 
+A window abandoned at a break takes the engine for a whole job, like a
+decided one, and its END 0x00 or false alarm follows that job. The reference
+model checks a window against the break region as it stands when the
+window's last sample is written, or when its context starts if that is later.
+A break marked up to 48 samples after that point may or may not reach the
+RTL's check, so a window whose outcome depends on such a break is decided
+either way. The model lists these windows (``timing`` of the result
+of ``model/chip.py``) and the windows it abandons at a break (``broken``).
+
 11. Reset
 =========
 
@@ -299,6 +333,10 @@ and a frame in progress emits no END. A detection in the first clock after
 ``rst_n`` rises is judged normally. The history is not part of this unit and
 keeps its contents. ``rst_n`` must stay low for at least 3 clocks, so that a read
 granted just before it returns its data while the unit is still in reset.
+
+The break inputs come from the top level, where they are cleared only by
+``rst_n``. A DESPREAD soft reset therefore leaves the break region in force,
+and contexts started after it are checked against it.
 
 12. Verification
 ================
@@ -331,3 +369,9 @@ Case         Contents
 ``cancel``   a stronger detection while the engine works on that channel's
              window, which is then dropped
 ===========  =====================================================================
+
+The break check is tested at chip level. The chip testbench's break runs
+(``break_states``, ``break_extend`` and ``break_pause``) compare the records
+and counts with ``model/chip.py``, which takes the breaks of a run, and
+``python3 -m model.breaks --check`` checks the region's length against the
+channelizer model.

@@ -114,7 +114,8 @@ OUTPUT      record FIFO and the output byte sequencer             16 core clocks
 ==========  ====================================================  =========================================
 
 A unit does not accept a transfer while it is in reset. ADC words that arrive
-during a CAPTURE reset are discarded. Samples that reach the search partition
+during a CAPTURE reset are discarded, and the break in the sample stream is
+handled as section 3.4 gives. Samples that reach the search partition
 during a SEARCH reset create no task and are not counted as overflows.
 Detections that reach the despreader during a DESPREAD reset are discarded and
 not counted. Records offered to the record FIFO during an OUTPUT reset are
@@ -173,6 +174,90 @@ CAPTURE soft reset                     reaches neither side of the capture FIFO:
 Since every flip-flop then runs on ``core_clk``, one sequence of register
 accesses after ``rst_n`` gives the same HYP_COUNT and COUNT_CAPTURE whether
 or not a soft reset is written among them.
+
+3.4 Capture breaks
+------------------
+
+A CAPTURE reset in mid-traffic, or CAPTURE_EN cleared and set again, breaks
+the sample stream. The channelizer is not reset and goes on with consecutive
+tags, so the samples next to the break are computed from ADC words written
+on both sides of it. From release 1.1 the despreader decodes no symbol window
+that holds such a sample. Release 1.0 decodes them, and can report a garbled
+PHR as a complete frame with END 0x01. The ID register does not tell the two
+releases apart.
+
+A break is marked when capture stops while it runs in normal operation, that
+is when a CAPTURE reset starts while CAPTURE_EN is 1, or when CAPTURE_EN is
+cleared. Its first tag B is the tag of the first channel sample that the
+channelizer sends once capture runs again (CAPTURE_EN at 1 and the CAPTURE
+reset ended). The break region then holds the tags B to B + 7. A break within
+512 tags (one history turn) of the last break extends the region up to seven
+tags after its own first tag, and the region keeps its first tag. The region
+is cleared 512 tags after the last break. A break exactly 512 tags after the
+last one may either extend the region or start a new one.
+
+A symbol window is checked against the region while the despreader's engine
+works on it. The outcomes are given in the following table.
+
+==============================================  ==========================================================
+Window or context                               Outcome
+==============================================  ==========================================================
+Window wholly before the region or wholly       decoded as without a break
+after it
+Window that holds a tag of the region, context  the context returns to idle, FALSE_ALARMS is counted and
+in SFD search                                   STATUS.FALSE_ALARM is set
+Window that holds a tag of the region, context  END with payload 0x00
+in PHR or PSDU
+Detection whose first window is written and     accepted with a DETECT record, then abandoned as in SFD
+holds a tag of the region                       search
+Frame whose last window was decided before the  END 0x01, also when the END leaves after the CAPTURE
+break                                           reset was written
+==============================================  ==========================================================
+
+No window that holds samples from both sides of a break, or a sample of its
+region, is therefore decoded. The search is not told of breaks, and its
+detections are judged as usual. The despreader decides a window within
+about 25 samples of its last sample being written (Tukuche-PS Despreader
+Unit, sections 4 and 10), so a break that extends a region acts only on
+windows decided after it. A window that ends within 48 samples before such a
+break may be decoded or abandoned.
+
+No break is marked in test mode, by a CAPTURE reset while CAPTURE_EN is 0,
+or by the first CAPTURE_EN after ``rst_n``. A CAPTURE reset during a pause
+adds nothing to the pause's own break. The rule does not cover a capture
+FIFO overflow. The words that a full FIFO drops mark no break, windows across
+them are decoded, and the loss is reported only by CAPTURE_OVERFLOWS and
+STATUS.CAPTURE_OVERFLOW.
+
+The region's length follows from the channelizer's arithmetic (Tukuche-PS
+Channelizer, sections 3 and 7). Output sample n is computed in frame
+j = n + floor(n / 4) from the channel values of frames j - 3 to j, and each
+of those comes from branch filters over six frames, so one output holds the
+words of the nine frames j - 8 to j. Let F be the frame whose output has tag
+B. When F holds the first word written after the break, or comes after that
+frame, the last word from before the break lies in F or an earlier frame,
+and the outputs that hold such words come from F to F + 8 at most. When F is
+the frame in progress at a CAPTURE reset, F pops its remaining slots while
+the FIFO's read side is in reset and takes a stale FIFO word for each of
+them, and the same nine frames result. When F is the frame before that one,
+its samples straddle the read side's release and the frames run from F to
+F + 9. A frame with a stale pop started at most 14 clocks before the read
+side entered reset, so its last sample leaves 35 clocks or more after that,
+later than the release, which comes at most 30 clocks after it (section
+3.2). Nine or ten consecutive frames hold one or two fifth frames without
+output, so at most 8 tags hold words from before the break, and no tag
+before B holds a word written after it. CAPTURE_EN is set again by a later
+ring access, at least 128 ``ring_clk`` periods after the one that cleared
+it, so the channelizer has finished its old frames before capture resumes.
+
+The check ``python3 -m model.breaks --check`` runs the bit-exact channelizer
+model over every frame phase and position of a CAPTURE reset (idle, mid-frame
+with stale pops, B from the frame before, the frame in progress or the first
+new frame, a release 19 to 30 clocks after the read side enters reset) and
+of a CAPTURE_EN pause that keeps 0 to 7 old words, 9,640 cases in all. In its
+run the worst case needs all 8 tags, a CAPTURE reset that enters the read
+side in clock 0 of a frame of phase 0, which then pops eight stale words.
+With a region of 7 tags (``--region 7``) it fails in 1,631 cases.
 
 4. Register ring
 ================
@@ -404,7 +489,8 @@ interleave. The records of one channel keep their order: DETECT, PHR, the DATA
 records in PSDU order, then END. A context that falls more than 384 samples
 behind the history writer during the PHR or PSDU abandons the frame and sends
 END with payload 0x00. That happens only when the despreader is overloaded,
-never in the traffic of the Tukuche-PS Specification, section 2.
+never in the traffic of the Tukuche-PS Specification, section 2. A frame
+across a capture break also ends with END 0x00 (section 3.4).
 
 6.3 Record FIFO
 ---------------
@@ -437,7 +523,10 @@ Two detections in one core clock                cannot happen: the search raises
 Sample for a channel whose previous task is     held (one per channel); a second held sample is a task
 still queued                                    overflow, dropped and counted
 Record FIFO full                                record dropped and counted (section 6.3)
-Capture FIFO full                               ADC word dropped, CAPTURE_OVERFLOWS counted
+Capture FIFO full                               ADC word dropped, CAPTURE_OVERFLOWS counted, no capture
+                                                break marked (section 3.4)
+CAPTURE reset or CAPTURE_EN cleared while a     break marked, windows that hold a tag of its region
+context decodes                                 abandoned (section 3.4)
 Ring write to a unit's setting during its       takes effect at once, used when the reset ends
 soft reset
 STATUS event and a write of 1 in one clock      the bit stays set

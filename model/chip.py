@@ -6,6 +6,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from model.breaks import Regions, first_tag
 from model.channelizer import channelize as channelize_samples
 from model.despreader import Despreader
 from model.frames import unpack_words
@@ -48,6 +49,10 @@ class ChipResult:
     false_alarms: int
     frames_done: int
     streams: dict = field(default_factory=dict)
+    break_tags: list = field(default_factory=list)
+    regions: list = field(default_factory=list)
+    broken: list = field(default_factory=list)
+    timing: list = field(default_factory=list)
 
     def detections_per_channel(self):
         counts = [0] * CHANNELS
@@ -65,21 +70,28 @@ def channelize(words):
     return channelize_samples(adc_i, adc_q)
 
 
-def run_samples(chan_i, chan_q, settings):
-    """Search and despreader on channel samples."""
+def run_samples(chan_i, chan_q, settings, breaks=()):
+    """Search and despreader on channel samples.
+
+    breaks holds the capture breaks, each a consumed-word index k (words[k] is
+    the first word after it) or ("tag", B) with its first tag B."""
+    tags = sorted(first_tag(brk) for brk in breaks)
+    regions = Regions(tags) if tags else None
     search = Search(lanes=settings.lanes, dwell=settings.dwell, shift=settings.shift,
                     floor=settings.floor, ratio=settings.ratio, channel_mask=settings.channel_mask)
     detections, hypotheses = search.run(chan_i, chan_q)
-    despreader = Despreader(channel_mask=settings.channel_mask)
+    despreader = Despreader(channel_mask=settings.channel_mask, regions=regions)
     records = despreader.run(chan_i, chan_q, detections, near=DECISION_SAMPLES, drain=True)
     return ChipResult(chan_i, chan_q, detections, records, hypotheses,
                       despreader.ignored, despreader.false_alarms, despreader.frames,
-                      port_streams(records))
+                      port_streams(records), tags, regions.spans() if regions else [],
+                      despreader.broken, despreader.timing)
 
 
-def run(words, settings):
+def run(words, settings, breaks=()):
+    """The chain on the ADC words in the order the channelizer took them."""
     chan_i, chan_q = channelize(words)
-    return run_samples(chan_i, chan_q, settings)
+    return run_samples(chan_i, chan_q, settings, breaks)
 
 # ----------------------------------------------------------------------------
 # Output port

@@ -114,6 +114,7 @@ class Context:
         self.nibble = None
         self.phr = None
         self.remaining = 0
+        self.since = 0
 
     def begin(self, detection):
         self.state = SEARCH
@@ -149,6 +150,11 @@ class Despreader:
     written, and before a detection or reset that arrives at that sample.
     Resets are given as arrival samples too.
 
+    With regions (model.breaks.Regions), a window that holds a sample of a
+    break region known at its decision abandons its context instead of being
+    decided. A window is decided when its last sample is written, or when its
+    context starts if that is later.
+
     Two options move a detection ahead of a window of its own channel. With
     near, a detection is applied before every window of its channel that
     ended fewer than near samples before it arrived. A detection listed in
@@ -159,15 +165,21 @@ class Despreader:
     After a run, ignored, false_alarms and frames count the status pulses,
     states holds the final state of every context, drained the zero samples
     added, and symbols lists every window as (channel, start, symbol, early,
-    punctual, late, detections applied before it)."""
+    punctual, late, detections applied before it). With regions, broken lists
+    the windows abandoned at a break and timing those whose outcome depends on
+    when the chip decides them, both as (channel, start, newest written sample
+    at the decision)."""
 
-    def __init__(self, channel_mask=0xFF, enable=True):
+    def __init__(self, channel_mask=0xFF, enable=True, regions=None):
         self.channel_mask = channel_mask
         self.enable = enable
+        self.regions = regions
         self.ignored = 0
         self.false_alarms = 0
         self.frames = 0
         self.symbols = []
+        self.broken = []
+        self.timing = []
 
     def run(self, chan_i, chan_q, detections, arrivals=None, resets=(), near=0, before=(), band=0,
             drain=False):
@@ -220,6 +232,7 @@ class Despreader:
             self.ignored += 1
             return
         context.begin(detection)
+        context.since = written
         tag = detection.n % HISTORY
         records.append(Record(detection.channel, DETECT,
                               bytes([detection.bin & 7, tag >> 8, tag & 0xFF,
@@ -240,6 +253,17 @@ class Despreader:
                 self._symbol(context, chan_i[context.channel], chan_q[context.channel], records)
 
     def _symbol(self, context, samples_i, samples_q, records):
+        if self.regions is not None:
+            # the history writes words, so the newest written sample is odd
+            decided = max((context.start + WINDOW - 1) | 1, context.since)
+            window = (context.channel, context.start, decided)
+            if self.regions.timing(context.start, decided):
+                self.timing.append(window)
+            if self.regions.meets(context.start, decided):
+                self.broken.append(window)
+                self._abandon(context, records)
+                return
+
         step = BIN_STEP[context.bin]
         symbol, early, punctual, late = despread_window(samples_i, samples_q, context.start, step)
         self.symbols.append((context.channel, context.start, symbol, early, punctual, late, self.events))
