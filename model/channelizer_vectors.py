@@ -4,11 +4,15 @@
 """Write the channelizer testbench's stimulus and expected samples.
 
 The files go to tests/cases/channelizer/. Each starts with a comment naming
-this script, then the entry count, then one hexadecimal entry a line.
+this script, then the entry count, then one hexadecimal entry a line. With
+--check the files are compared with freshly generated ones.
 """
 
+import argparse
+import filecmp
 import pathlib
 import sys
+import tempfile
 
 import numpy as np
 
@@ -77,13 +81,13 @@ def stimulus(rng):
     return np.concatenate(parts_i), np.concatenate(parts_q)
 
 
-def write(name, entries, digits):
+def write(folder, name, entries, digits):
     lines = [BANNER, f"{len(entries):0{digits}x}"]
     lines += [f"{entry:0{digits}x}" for entry in entries]
-    (FOLDER / name).write_text("\n".join(lines) + "\n")
+    (folder / name).write_text("\n".join(lines) + "\n")
 
 
-def main():
+def generate(folder):
     rng = np.random.default_rng(SEED)
     adc_i, adc_q = stimulus(rng)
     chan_i, chan_q = channelize(adc_i, adc_q)
@@ -95,11 +99,39 @@ def main():
             samples.append((channel << 25) | ((n % 512) << 16)
                            | ((int(chan_i[channel, n]) & 0xFF) << 8) | (int(chan_q[channel, n]) & 0xFF))
 
-    FOLDER.mkdir(parents=True, exist_ok=True)
-    write("stimulus.hex", words, 7)
-    write("expected.hex", samples, 7)
+    folder.mkdir(parents=True, exist_ok=True)
+    write(folder, "stimulus.hex", words, 7)
+    write(folder, "expected.hex", samples, 7)
     saturated = int(np.sum(np.abs(chan_i) >= 127) + np.sum(np.abs(chan_q) >= 127))
     print(f"words {len(words)}  samples {len(samples)}  saturated parts {saturated}")
+
+
+def check(folder):
+    """Compares the files of folder with a fresh run of the generator."""
+    with tempfile.TemporaryDirectory() as fresh:
+        fresh = pathlib.Path(fresh)
+        generate(fresh)
+        faults = []
+        for path in sorted(fresh.iterdir()):
+            kept = folder / path.name
+            if not kept.is_file():
+                faults.append(f"{kept}: missing")
+            elif not filecmp.cmp(path, kept, shallow=False):
+                faults.append(f"{kept}: differs")
+    for fault in faults:
+        print(f"check: {fault}")
+    print(f"check: {len(faults)} faults")
+    return 1 if faults else 0
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="channelizer unit test vectors")
+    parser.add_argument("--out", type=pathlib.Path, default=FOLDER)
+    parser.add_argument("--check", action="store_true", help="compare the files in --out with a fresh run")
+    args = parser.parse_args(argv)
+    if args.check:
+        return check(args.out)
+    generate(args.out)
     return 0
 
 

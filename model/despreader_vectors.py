@@ -2,9 +2,14 @@
 # despreader_vectors.py : despreader unit test cases and expected records
 # ----------------------------------------------------------------------------
 """Writes tests/cases/despreader/ from channel-rate O-QPSK frames and the
-reference model.  Run from the repository root: python3 -m model.despreader_vectors"""
+reference model.  Run from the repository root: python3 -m model.despreader_vectors
+(--check compares the files with freshly generated ones)"""
 
+import argparse
+import filecmp
 import os
+import sys
+import tempfile
 from collections import namedtuple
 
 import numpy as np
@@ -216,6 +221,58 @@ def case_cancel():
     return frames, detections, 3500, 6.0, 0xFF, 6, None
 
 
+def case_lag():
+    """Detections that arrive while their peak sample is the newest written.
+
+    Channel 3's peak is odd, so that its first window starts one sample after
+    the newest written sample, a lag of 447 that must wait (Tukuche-PS
+    Despreader Unit, section 4). Channel 5's peak is even, a lag of 448."""
+    rng = np.random.default_rng(18)
+    frames = [
+        Frame(3, payload(rng, 20), 301.0, offset_hz=50e3),
+        Frame(5, payload(rng, 20), 600.0, offset_hz=-100e3),
+    ]
+    detections = [
+        detect(frames[0], 4, 1000, arrival_delay=0),
+        detect(frames[1], 4, 1000, arrival_delay=0),
+    ]
+    return frames, detections, 4200, 6.0, 0xFF, 8, None
+
+
+def case_break():
+    """Capture breaks at samples 1500, 1800 (extending the first region to
+    1807) and 2900 (a new region, 1,100 samples after the last).
+
+    The samples of the regions are left as the frames give them, so that a
+    window that the RTL decodes instead of abandoning gives the frame's bytes.
+    Channel 1's window that ends on the first sample of the last region holds
+    the second nibble of a PSDU byte, channel 2's first window starts on the
+    last sample of the first region and channel 7's on the sample after the
+    last region."""
+    rng = np.random.default_rng(17)
+    frames = [
+        Frame(0, payload(rng, 30), 200.3, offset_hz=60e3),
+        Frame(1, payload(rng, 4), 2003.0, offset_hz=-30e3),
+        Frame(2, payload(rng, 10), 1486.0, offset_hz=120e3),
+        Frame(3, payload(rng, 10), 1150.0, offset_hz=-80e3),
+        Frame(4, payload(rng, 12), 1088.0, offset_hz=20e3),
+        Frame(5, payload(rng, 4), 1556.0, offset_hz=-150e3),
+        Frame(6, payload(rng, 10), 1988.0, offset_hz=90e3),
+        Frame(7, payload(rng, 8), 2651.0, offset_hz=-60e3),
+    ]
+    detections = [
+        detect(frames[0], 4, 1000),
+        detect(frames[1], 4, 1000),
+        detect(frames[2], 4, 1000),
+        detect(frames[3], 4, 1000, arrival_delay=130),
+        detect(frames[4], 7, 1000, arrival_delay=250),
+        detect(frames[5], 4, 1000),
+        detect(frames[6], 7, 1000, arrival_delay=440),
+        detect(frames[7], 3, 1000),
+    ]
+    return frames, detections, 5000, 6.0, 0xFF, 7, None, (1500, 1800, 2900)
+
+
 CASES = {
     "multi": case_multi,
     "restart": case_restart,
@@ -223,7 +280,82 @@ CASES = {
     "reset": case_reset,
     "timing": case_timing,
     "cancel": case_cancel,
+    "lag": case_lag,
+    "break": case_break,
 }
+
+# channels whose records the breaks of a case must change
+BROKEN_CHANNELS = {
+    "break": {0, 1, 2, 3, 4, 6},
+}
+
+# ----------------------------------------------------------------------------
+# Capture breaks
+# ----------------------------------------------------------------------------
+
+REGION = 8
+TURN = 512
+# a window can be decided this many samples after its last sample is written
+DECISION_BAND = 48
+
+
+class BreakDespreader(despreader.Despreader):
+    """The reference with the capture break rule of the patched RTL.
+
+    A break at sample B is known once B is the newest sample. Its region runs
+    from the first break to seven samples after the last, a break less than a
+    history turn after the last one extends it, and the region is cleared a
+    turn after the last break. A window that holds a sample of the region
+    known when it is decided (its last sample written, or its context started
+    if that is later) abandons its context. Windows whose outcome would change
+    with a break marked up to DECISION_BAND samples later are listed in
+    races."""
+
+    def __init__(self, breaks, channel_mask=0xFF):
+        super().__init__(channel_mask=channel_mask)
+        self.breaks = sorted(breaks)
+        self.started = {}
+        self.broken = []
+        self.races = []
+        for earlier, later in zip(self.breaks, self.breaks[1:]):
+            if later - earlier == TURN:
+                raise ValueError(f"break at {later} is exactly one turn after {earlier}")
+
+    def region(self, now, marked):
+        first = last = None
+        for tag in self.breaks:
+            if tag > marked:
+                break
+            if last is not None and tag - last < TURN:
+                last = tag
+            else:
+                first = last = tag
+        if last is None or now >= last + TURN:
+            return None
+        return first, last + REGION
+
+    def meets(self, start, now, marked):
+        region = self.region(now, marked)
+        return region is not None and start < region[1] and start + despreader.WINDOW - 1 >= region[0]
+
+    def _detect(self, contexts, detection, written, records):
+        count = len(records)
+        super()._detect(contexts, detection, written, records)
+        if len(records) > count:
+            self.started[detection.channel] = written
+
+    def _symbol(self, context, samples_i, samples_q, records):
+        end = context.start + despreader.WINDOW - 1
+        decided = max(end | 1, self.started.get(context.channel, 0))
+        hit = self.meets(context.start, decided, decided)
+        if hit != self.meets(context.start, decided, decided + DECISION_BAND):
+            self.races.append((context.channel, context.start, decided))
+        if hit:
+            self.broken.append((context.channel, context.start, decided))
+            self.symbols.append((context.channel, context.start, None, None, None, None, self.events))
+            self._abandon(context, records)
+            return
+        super()._symbol(context, samples_i, samples_q, records)
 
 # ----------------------------------------------------------------------------
 # Writer
@@ -240,9 +372,9 @@ def check_races(model, detections):
                 raise ValueError(f"detection at {detection.arrival} races a window ending at {end}")
 
 
-def write_case(name, frames, detections, count, noise, mask, seed, reset):
+def write_case(folder, name, frames, detections, count, noise, mask, seed, reset, breaks=()):
     chan_i, chan_q = channel_samples(frames, count, noise, seed)
-    model = despreader.Despreader(channel_mask=mask)
+    model = BreakDespreader(breaks, channel_mask=mask) if breaks else despreader.Despreader(channel_mask=mask)
     resets = () if reset is None else (reset,)
     records = model.run(chan_i, chan_q, detections, [d.arrival for d in detections], resets)
     if name != "cancel":
@@ -252,10 +384,35 @@ def write_case(name, frames, detections, count, noise, mask, seed, reset):
         for channel, start, *_, event in model.symbols:
             if event <= before and reset - 32 < start + despreader.WINDOW - 1 <= reset:
                 raise ValueError(f"reset at {reset} races a window of channel {channel}")
+    if breaks:
+        if model.races:
+            raise ValueError(f"windows (channel, start, decided) race a break: {model.races}")
+        plain = despreader.Despreader(channel_mask=mask)
+        unbroken = plain.run(chan_i, chan_q, detections, [d.arrival for d in detections], resets)
+        changed = {c for c in range(8)
+                   if [r for r in records if r.channel == c] != [r for r in unbroken if r.channel == c]}
+        if changed != BROKEN_CHANNELS[name]:
+            raise ValueError(f"breaks change the records of channels {sorted(changed)}, "
+                             f"not {sorted(BROKEN_CHANNELS[name])}")
+        regions = sorted({model.region(decided, decided) for _, _, decided in model.broken})
+        last = despreader.WINDOW - 1
+        edges = {"a window abandoned on the first sample of its region":
+                 any(start + last == region[0] for _, start, _ in model.broken for region in regions),
+                 "a window abandoned on the last sample of its region":
+                 any(start == region[1] - 1 for _, start, _ in model.broken for region in regions),
+                 "a window decoded on the first sample after a region":
+                 any(start == region[1] and symbol is not None
+                     for _, start, symbol, *_ in model.symbols for region in regions)}
+        missing = [edge for edge, reached in edges.items() if not reached]
+        if missing:
+            raise ValueError(f"{name} has no {', no '.join(missing)}")
+        for channel, start, decided in model.broken:
+            print(f"{name}: channel {channel} window {start}..{start + despreader.WINDOW - 1} "
+                  f"abandoned at {decided}")
     detections = sorted(detections, key=lambda d: d.arrival)
 
-    os.makedirs(OUTPUT, exist_ok=True)
-    prefix = os.path.join(OUTPUT, name)
+    os.makedirs(folder, exist_ok=True)
+    prefix = os.path.join(folder, name)
     with open(prefix + "_samples.hex", "w") as out:
         out.write(f"// {GENERATED}\n")
         for n in range(count):
@@ -276,21 +433,58 @@ def write_case(name, frames, detections, count, noise, mask, seed, reset):
             out.write(f"{r.channel:02x}{len(data):02x}{value:012x}\n")
     with open(prefix + "_config.hex", "w") as out:
         out.write(f"// {GENERATED}\n")
-        for value in (count, len(detections), len(records), 1, mask,
-                      model.ignored, model.false_alarms, model.frames,
-                      0xFFFFFFFF if reset is None else reset,
-                      sum(state << (2 * c) for c, state in enumerate(model.states))):
+        words = [count, len(detections), len(records), 1, mask,
+                 model.ignored, model.false_alarms, model.frames,
+                 0xFFFFFFFF if reset is None else reset,
+                 sum(state << (2 * c) for c, state in enumerate(model.states))]
+        # only a case with breaks has the eleventh word, the count of breaks
+        if breaks:
+            words.append(len(breaks))
+        for value in words:
             out.write(f"{value:08x}\n")
+    if breaks:
+        with open(prefix + "_breaks.hex", "w") as out:
+            out.write(f"// {GENERATED}\n")
+            for value in (len(breaks),) + tuple(breaks):
+                out.write(f"{value:08x}\n")
     summary = {t: sum(1 for r in records if r.type == t) for t in (1, 2, 3, 4)}
     print(f"{name}: {count} samples, {len(detections)} detections, records {summary}, "
           f"ignored {model.ignored}, false alarms {model.false_alarms}, frames {model.frames}")
     return model, records
 
 
-def main():
+def generate(folder):
     for name, builder in CASES.items():
-        write_case(name, *builder())
+        write_case(folder, name, *builder())
+
+
+def check(folder):
+    """Compares every file of folder with a fresh run of the generator."""
+    with tempfile.TemporaryDirectory() as fresh:
+        generate(fresh)
+        made = sorted(os.listdir(fresh))
+        kept = sorted(n for n in os.listdir(folder) if n.endswith(".hex")) if os.path.isdir(folder) else []
+        faults = [f"{n}: missing" for n in made if n not in kept]
+        faults += [f"{n}: not generated" for n in kept if n not in made]
+        for n in made:
+            if n in kept and not filecmp.cmp(os.path.join(fresh, n), os.path.join(folder, n), shallow=False):
+                faults.append(f"{n}: differs")
+    for fault in faults:
+        print(f"check: {os.path.join(folder, fault)}")
+    print(f"check: {len(made)} files generated, {len(faults)} faults")
+    return 1 if faults else 0
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="despreader unit test cases")
+    parser.add_argument("--out", default=OUTPUT)
+    parser.add_argument("--check", action="store_true", help="compare the files in --out with a fresh run")
+    args = parser.parse_args(argv)
+    if args.check:
+        return check(args.out)
+    generate(args.out)
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -5,9 +5,13 @@
 expected detections for 8 bins (.det8) and 7 bins (.det7).
 
     python3 -m model.search_vectors [OUTPUT_FOLDER]
+    python3 -m model.search_vectors --check [OUTPUT_FOLDER]
 """
 
+import argparse
+import filecmp
 import sys
+import tempfile
 from pathlib import Path
 
 import numpy as np
@@ -194,13 +198,40 @@ def cases():
                 dict(dwell=3, shift=3, floor=400, ratio=0x30, channel_mask=0xF3))
 
 
-def main():
-    folder = Path(sys.argv[1]) if len(sys.argv) > 1 else Path("tests/cases/search")
+def generate(folder):
     folder.mkdir(parents=True, exist_ok=True)
     for name, chan_i, chan_q, config, frame_clocks, full, reset_tag in cases():
         n8, n7, hyp8, hyp7 = write_case(folder, name, chan_i, chan_q, config, frame_clocks, full, reset_tag)
         print(f"{name:10s} detections 8 bins {n8:3d}, 7 bins {n7:3d}, hypotheses {hyp8} / {hyp7}")
 
 
+def check(folder):
+    """Compares the files of folder with a fresh run of the generator."""
+    with tempfile.TemporaryDirectory() as fresh:
+        fresh = Path(fresh)
+        generate(fresh)
+        made = sorted(path.name for path in fresh.iterdir())
+        kept = sorted(path.name for path in folder.iterdir()) if folder.is_dir() else []
+        faults = [f"{name}: differs" for name in made
+                  if name in kept and not filecmp.cmp(fresh / name, folder / name, shallow=False)]
+        faults += [f"{name}: missing" for name in made if name not in kept]
+        faults += [f"{name}: not generated" for name in kept if name not in made]
+    for fault in faults:
+        print(f"check: {folder / fault}")
+    print(f"check: {len(made)} files generated, {len(faults)} faults")
+    return 1 if faults else 0
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="search unit test cases")
+    parser.add_argument("folder", nargs="?", type=Path, default=Path("tests/cases/search"))
+    parser.add_argument("--check", action="store_true", help="compare the files in folder with a fresh run")
+    args = parser.parse_args(argv)
+    if args.check:
+        return check(args.folder)
+    generate(args.folder)
+    return 0
+
+
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
