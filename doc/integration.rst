@@ -743,10 +743,31 @@ stages of the write and read pointer synchronizers have +7.511 ns and
 8. Hand-off files
 =================
 
-``make handoff`` copies the hand-off views into ``build/handoff/`` and
-writes the pad list there. It fails on a missing or empty file, and on any
-shape or instance in the ADC's cell of the GDS. The files are listed in the
-following table.
+8.1 Folder
+----------
+
+``make handoff`` builds the hand-off folder from a routed chip and the
+routed partition in ``build/search/``. It copies the views there, writes the
+pad list, extracts the parasitics of both levels at each corner, checks the
+folder and writes its manifest. Three make variables select the folders, as
+given in the following table.
+
+=================  ==========================  ==================================================
+Variable           Default                     Contents
+=================  ==========================  ==================================================
+``HANDOFF``        ``build/handoff``           the hand-off folder that is written
+``HANDOFF_CHIP``   ``build/tukuche``           the routed chip: ``final.odb``, ``final.def``,
+                                               ``final.v`` and ``final.gds``
+``HANDOFF_VIEWS``  ``HANDOFF_CHIP``            the chip views, the corner parasitics of both
+                                               levels (``parasitics/``) and their logs
+=================  ==========================  ==================================================
+
+Release 1.1 is built from the ECO's chip with
+``make handoff HANDOFF_CHIP=build/tukuche-eco1``. Every file that comes from
+the chip then comes from that folder, and the chip views and the chip's
+parasitics are made there afresh. The partition is reused as it is.
+
+The files are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -763,17 +784,15 @@ following table.
    * - ``tukuche_slow.lib``, ``tukuche_typ.lib``, ``tukuche_fast.lib``
      - func-mode timing at the chip's pads at the slow (1.08 V, 125 C),
        typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each written
-       in a session of its own with the flow's parasitics of that corner
+       in a session of its own with the chip's parasitics of that corner
+       (section 8.2)
    * - ``tukuche.v``, ``search.v``
      - the routed chip level, with ``u_search`` and ``u_adc`` as instances of
        their cells, and the routed partition
    * - ``tukuche_slow.spef``, ``tukuche_typ.spef``, ``tukuche_fast.spef``,
        ``search_slow.spef``, ``search_typ.spef``, ``search_fast.spef``
-     - parasitics of both levels at each corner, from the flow's own
-       extraction at its finish stage. The kit's extraction rules are
-       nominal, so the typical file is the extraction itself, and the slow
-       and fast files are the same with ``*C_UNIT 1.12 PF`` and
-       ``*C_UNIT 0.88 PF`` in their header.
+     - parasitics of both levels, each from an extraction of its own with
+       the kit's rules of that corner (section 8.2)
    * - ``tukuche_func.sdc``, ``tukuche_shift.sdc``
      - the chip's constraints in each mode, as the timer holds them
    * - ``adc_dual10.lef``, ``adc_dual10_slow.lib``, ``adc_dual10_typ.lib``,
@@ -786,17 +805,213 @@ following table.
        the routed chip disagrees with the committed list.
    * - ``MANIFEST.tsv``
      - the commit, whether the checkout was clean (with every changed or
-       untracked path if not), the ``*C_UNIT`` line of each SPEF, and the
-       size, SHA-256 sum and source of every other file
+       untracked path if not), the path and SHA-256 sum of the chip's and
+       the partition's ``final.odb``, the extraction line of each SPEF, and
+       the size, SHA-256 sum and source of every other file
 
-The hand-off SPEF files are not those that sign-off timed. Sign-off extracts
-the layout afresh with the same rules and scaling, and the port timing and
-flat timing steps read that extraction.
+8.2 Corner parasitics
+---------------------
+
+Each SPEF file is written by ``flow/handoff_extract.tcl`` from the routed
+database of its level, in a router session of its own with ``THREADS``
+threads. The typical corner is extracted with the kit's
+``IHP_rcx_patterns.rules``, which the flow and sign-off use. Sign-off
+defines its slow and fast corners as that extraction with 1.12 and 0.88
+times the capacitance, so the hand-off extracts those corners with rules
+whose capacitance is scaled by these factors. The rules of each corner are
+given in the following table.
+
+=========  =============================================  ======  ====================
+Corner     Rules                                          Factor  Chip Liberty
+=========  =============================================  ======  ====================
+slow       ``build/rcx/IHP_rcx_patterns_slow.rules``      1.12    ``tukuche_slow.lib``
+typical    the kit's ``IHP_rcx_patterns.rules``           1.0     ``tukuche_typ.lib``
+fast       ``build/rcx/IHP_rcx_patterns_fast.rules``      0.88    ``tukuche_fast.lib``
+=========  =============================================  ======  ====================
+
+The slow and fast rules are written by ``flow/rcx_corner_rules.py`` from the
+kit's file. In its OVER, UNDER, DIAGUNDER and OVERUNDER tables every DIST
+row gives distance, coupling, fringe and resistance. The script multiplies
+the coupling and the fringe by the factor and keeps the distance and the
+resistance. The RESOVER tables and every other line are copied unchanged,
+and a line of any other form stops the script with no file written. At
+factor 1.0 it gives back the kit's file byte for byte. A content stamp
+makes the two files again when the kit's file, the script or a factor
+changes. They are build products and are not committed.
+
+No header is scaled, so every file gives ``*C_UNIT 1 PF`` and
+``*R_UNIT 1 OHM``. The second line of each file names its extraction, for
+example
+``// extraction corner slow rules IHP_rcx_patterns_slow.rules sha256 890c1d18... factor 1.12``
+with the rules file's whole SHA-256 sum. The chip views step stops if the
+SPEF that it reads does not name its own corner there.
+
+The via resistances are those of the kit's technology LEF, 22 ohm a
+contact, 20 ohm a cut of Via1 to Via4, 4.0 ohm of TopVia1 and 2.2 ohm of
+TopVia2. The flow's databases hold a tenth of these (less for the top vias)
+from the platform's wire values, so the extraction sets them again, as
+sign-off does. The corner rules keep the wire resistance and the vias do
+not change, so a level's resistance is the same in its three files, as in
+sign-off's.
+
+At the chip level AVDD and AVSS run on special wires alone, and the
+extraction reports them open. These two nets are then kept without
+parasitics, as at the finish stage, and any other fault stops the session.
+The 34 nets that run from the ports through the bond pads into the pad
+cells have no routed wire. The extraction session reads no Liberty, and
+these nets carry 0.038 pF each in the typical file. In the finish stage's
+files, written in a session that has read the libraries, each carries
+1.62 pF, of which 1.52 pF sits at the pad cell's ``pad`` pin. Sign-off's
+files leave these nets out.
+
+The kit also ships corner rules of its own, ``ihp-sg13g2.max.magic.rules``,
+``ihp-sg13g2.nom.magic.rules`` and ``ihp-sg13g2.min.magic.rules``, in the
+same folder. They were tried first (run handoff-t1) and are not used. At
+the typical corner they give about 2.5 times the capacitance of
+``IHP_rcx_patterns.rules``, mostly in coupling between neighbouring wires.
+At the minimum spacing of 0.21 um their coupling on Metal2 to Metal4 is 3.8
+to 4.0 times that of the patterns rules. The kit's LibreLane configuration
+(``libs.tech/librelane/config.tcl``) sets the patterns rules alone and
+leaves the magic-derived files commented out. Sign-off has never timed
+them, and with them the chip's slow Liberty view read -3.189 ns setup where
+sign-off passes.
+
+8.3 Check
+---------
+
+The hand-off check (``scripts/check_handoff.py``) runs in every
+``make handoff`` and alone in ``make handoff_check``. It is given the rules
+file and the factor of each corner from ``flow/handoff.mk``, and it fails the
+folder on any of the following faults.
+
+* A listed file is missing or empty.
+* The ADC's cell, named by the MACRO of its abstract, is not placed in
+  ``tukuche.gds`` or holds a shape or an instance.
+* A SPEF file's name does not give its level and corner
+  (``LEVEL_slow.spef``, ``LEVEL_typ.spef`` or ``LEVEL_fast.spef``), or its
+  ``*DESIGN`` is not that level.
+* A SPEF file's ``*C_UNIT`` or ``*R_UNIT`` has a factor other than 1.
+* A SPEF file has no extraction line, or its line names another corner,
+  another rules file than that of its corner, a SHA-256 sum that differs
+  from that file's, or another factor.
+* A level's three files differ in their count of nets, or their total
+  capacitance does not fall strictly from slow to typical to fast.
+* The ratio of two neighbouring corners' total capacitance departs from the
+  ratio of their factors by more than 0.01%, or their total resistance
+  differs by more than 0.001%.
+
+A file that cannot be read, or a corner given rules and no factor, fails the
+check with exit status 2. The cases in ``tests/cases/handoff/run_cases.py``
+run the check on small folders that break each rule, among them a slow file
+that names the kit's ``ihp-sg13g2.max.magic.rules`` and a slow file with a
+scaled ``*C_UNIT`` and a correct extraction line. They also run it on the
+partition's SPEF files of the finish stage, which carry one extraction with
+the slow and fast headers scaled and fail on their ``*C_UNIT 1.12 PF`` and
+``*C_UNIT 0.88 PF`` and on the missing extraction line.
+
+The same script runs the rules generator on the kit's file at factor 1.0,
+whose output must equal the kit's file, and holds the slow and fast files
+of the build to the kit's file row by row. It then runs the generator on
+eight broken copies of the kit's file, which hold a row of five numbers, a
+row with a malformed number, a line of unknown form, a table one row short,
+a table one row long, a table outside its group, a file cut inside a table
+and a file without its final line. Each must stop the generator, and no
+output file may be left. All 41 cases ended as expected (run handoff-t2).
+Ten changes to the check and the generator, such as scaling the resistance
+column or the RESOVER tables, or dropping the factor or ratio tests, were
+each caught by at least one case.
+
+8.4 Figures
+-----------
+
+Run handoff-t2 is ``make handoff THREADS=4`` on the same route-t22
+databases of both levels as run handoff-t1, with the hand-off folder,
+``HANDOFF_VIEWS`` and ``RCX_BUILD`` in a scratch folder and ``make -o`` on
+every file of ``build/tukuche/`` and ``build/search/`` that it reads, so
+that nothing there was made again. It took 50 s. Each chip extraction
+session took 7 to 8 s and each of the partition's about 1 s. The check
+passed 21 files with 0 faults. The chip's slow SPEF file came out the same
+at 1 and at 4 threads, and a second run extracted nothing and ran only the
+check and the manifest.
+
+The whole-design totals are given in the following table. Capacitance is
+the sum of the ``*D_NET`` totals, so each coupling counts once in each of its
+two nets, and sign-off's totals are scaled by its ``*C_UNIT``. Resistance is
+the sum of every ``*RES`` entry. Sign-off's files are those of run
+release-1.0, and the finish stage's are those of route-t22 (the hand-off
+files of release-1.0).
+
+=================================  ======  ===========  ===========  =======  ===========  ===========
+Parasitics                         Corner  Chip C (pF)  Chip R       Nets     Partition    Partition
+                                                        (Mohm)                C (pF)       R (Mohm)
+=================================  ======  ===========  ===========  =======  ===========  ===========
+Hand-off (handoff-t2)              slow    307.391      5.9580       32,985   282.902      6.1119
+Hand-off (handoff-t2)              typ     274.456      5.9580       32,985   252.591      6.1119
+Hand-off (handoff-t2)              fast    241.522      5.9580       32,985   222.280      6.1119
+Sign-off (release-1.0)             slow    294.954      5.9824       32,951   271.936      6.1355
+Sign-off (release-1.0)             typ     263.351      5.9824       32,951   242.800      6.1355
+Sign-off (release-1.0)             fast    231.749      5.9824       32,951   213.664      6.1355
+Kit's magic rules (handoff-t1)     slow    787.565      6.0986       32,985   693.019      6.2514
+Kit's magic rules (handoff-t1)     typ     706.381      5.9658       32,985   620.777      6.1197
+Kit's magic rules (handoff-t1)     fast    624.541      5.8329       32,985   547.157      5.9880
+Finish stage (route-t22)           typ     328.232      1.2903       32,985   252.591      1.2996
+=================================  ======  ===========  ===========  =======  ===========  ===========
+
+The partition has 31,617 nets in every file. At both levels the hand-off's
+slow and fast totals are 1.1200 and 0.8800 times its typical one to within
+3e-8, and its resistance totals of the three corners agree to within
+0.04 ohm. Against sign-off's files of the same corner the hand-off gives
+4.2% more capacitance at the chip level (3.7% on the 32,951 nets that both
+files hold) and 4.0% more in the partition, and 0.41% and 0.38% less
+resistance, the same at every corner. Sign-off extracts with OpenROAD in a
+session and on a database of its own, and its files hold about half the
+coupling capacitance of the hand-off's (77.2 against 132.6 pF at the chip
+level and 53.8 against 106.9 pF in the partition, at typical) with more to
+ground. The cause of that difference was not established.
+
+The figures of a few nets are given in the following table, in fF and ohm.
+The clock nets are the roots of the chip's south core clock tree and of one
+partition clock tree, and the other two are the largest chip net in
+sign-off's file and a net of median capacitance. Each net's resistance is
+the same at the three corners of each set of files.
+
+=================================  =======  =======  =======  =========  =========  =========  =======  ========
+Net                                C slow   C typ    C fast   C sign-    C sign-    C sign-    R        R sign-
+                                                              off slow   off typ    off fast            off
+=================================  =======  =======  =======  =========  =========  =========  =======  ========
+``clknet_0_core_clk_south_net``    224.22   200.19   176.17   224.32     200.29     176.25     1477.3   1479.5
+``net36653``                       349.42   311.98   274.54   341.53     304.94     268.34     1476.6   1483.7
+``_20915_``                        3.21     2.87     2.52     2.87       2.56       2.25       146.7    147.6
+``clknet_0__00138_`` (partition)   171.18   152.84   134.50   171.71     153.31     134.91     1298.0   1295.0
+=================================  =======  =======  =======  =========  =========  =========  =======  ========
+
+The chip's Liberty views of handoff-t2 are timed with these parasitics.
+Their func-mode worst slacks, from the chip views' log of each corner, are
+given in the following table against those of the route-t22 views, which
+were timed with the finish stage's files, and of the handoff-t1 views,
+which were timed with the kit's magic-derived rules.
+
+=========  ===========  ===========  ===========  ===========  ===========
+Corner     Setup,       Setup,       Setup,       Hold,        Hold,
+           handoff-t2   route-t22    handoff-t1   handoff-t2   route-t22
+=========  ===========  ===========  ===========  ===========  ===========
+slow       +0.533 ns    +0.531 ns    -3.189 ns    +0.186 ns    +0.178 ns
+typical    +1.686 ns    +1.790 ns    +1.109 ns    +0.093 ns    +0.096 ns
+fast       +2.149 ns    +2.250 ns    +1.813 ns    +0.027 ns    +0.034 ns
+=========  ===========  ===========  ===========  ===========  ===========
+
+The slow view meets setup by +0.533 ns. The typical and fast setup figures
+lie about 0.1 ns below those of route-t22. Those views were timed with files
+that held a tenth of the via resistance, and the cause of the difference
+was not traced. The hand-off's files are extracted from the same layouts
+with the same rules and factors as sign-off's, but they are not the files
+that sign-off timed (section 9).
 
 In run release-1.0 the hand-off step checked 21 files with 0 faults, found
 the ADC's cell in ``tukuche.gds`` empty and wrote the manifest for commit
 6ae8f18 with a clean tree. The pad list agreed with the routed chip (64
-pads, 0 disagreements).
+pads, 0 disagreements). Its SPEF files were the finish stage's, with the
+slow and fast headers scaled.
 
 9. Estimates and unchecked items
 ================================
@@ -866,11 +1081,14 @@ ADC black box
    merged layout needs its own DRC and LVS (section 2.4).
 
 Parasitics and antennas
-   Every corner's parasitics come from the kit's nominal extraction rules,
-   scaled by 1.12 and 0.88 at the slow and fast corners, both in sign-off's
-   own extraction and in the flow's (section 8). Antenna rules are not
-   checked at the inputs of the bond pads and the output pads, whose LEF
-   gives no gate area.
+   Sign-off and the flow take every corner's parasitics from the kit's
+   ``IHP_rcx_patterns.rules``, scaled by 1.12 and 0.88 at the slow and fast
+   corners. The hand-off's slow and fast SPEF files are extractions with
+   rules scaled by the same factors (section 8.2). Sign-off has not timed
+   these files, whose totals lie 4.0% to 4.2% above its own. The kit's
+   magic-derived corner rules are not used. Antenna rules are not checked at
+   the inputs of the bond pads and the output pads, whose LEF gives no gate
+   area.
 
 Resets and crossings in shift mode
    The crossings check does not search shift mode. Its entry for ``rst_n``

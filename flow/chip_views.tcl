@@ -72,6 +72,13 @@ if {![info exists ::env(OUT_LIB)]} {
 # ============================================================================
 
 if {[info exists ::env(OUT_LIB)]} {
+  # The parasitics must be this corner's own extraction, whose header names it
+  set stream [open $::env(IN_SPEF)]
+  set header [read $stream 512]
+  close $stream
+  if {![regexp -line "^// extraction corner $corner rules " $header]} {
+    error "chip views: $::env(IN_SPEF) is not an extraction for corner $corner"
+  }
   read_spef $::env(IN_SPEF)
   read_mode_constraints func $mode_sdc(func)
   write_timing_model -library_name tukuche_$corner $::env(OUT_LIB)

@@ -4,7 +4,65 @@
 
 .PHONY: chip_views handoff handoff_check
 
-HANDOFF ?= $(BUILD)/handoff
+# Output folder, and the chip's folder that it is built from: final.odb,
+# final.def, final.v and final.gds of a routed chip, such as that of an ECO.
+# The chip views and the corner parasitics of both levels are written to
+# HANDOFF_VIEWS.  The partition is always that of $(BUILD)/search.
+HANDOFF       ?= $(BUILD)/handoff
+HANDOFF_CHIP  ?= $(BUILD)/tukuche
+HANDOFF_VIEWS ?= $(HANDOFF_CHIP)
+HANDOFF_SPEF   = $(HANDOFF_VIEWS)/parasitics
+
+# ============================================================================
+# Corner parasitics
+# ============================================================================
+
+# The kit's patterns rules at typical, and at slow and fast the same rules
+# with their capacitance scaled, as sign-off scales its corners.  The kit's
+# magic-derived corner rules give about 2.5 times this capacitance and are
+# not used.
+RCX_DIR         = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+RCX_NOMINAL     = $(RCX_DIR)/IHP_rcx_patterns.rules
+RCX_BUILD      ?= $(BUILD)/rcx
+RCX_FACTOR_slow = 1.12
+RCX_FACTOR_typ  = 1.0
+RCX_FACTOR_fast = 0.88
+RCX_slow        = $(RCX_BUILD)/IHP_rcx_patterns_slow.rules
+RCX_typ         = $(RCX_NOMINAL)
+RCX_fast        = $(RCX_BUILD)/IHP_rcx_patterns_fast.rules
+
+# $(call factor_stamp,factor): a content stamp that holds the factor too
+define factor_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); echo "factor $(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: handoff_rules
+handoff_rules: $(RCX_slow) $(RCX_fast)
+
+# $(call rcx_corner,corner): the scaled rules of one corner
+define rcx_corner
+$(RCX_BUILD)/IHP_rcx_patterns_$(1).md5: $(RCX_NOMINAL) flow/rcx_corner_rules.py FORCE
+	$$(call factor_stamp,$(RCX_FACTOR_$(1)))
+$(RCX_$(1)): $(RCX_BUILD)/IHP_rcx_patterns_$(1).md5
+	$(PYTHON) flow/rcx_corner_rules.py --rules $(RCX_NOMINAL) --factor $(RCX_FACTOR_$(1)) --out $$@
+endef
+$(foreach corner,slow fast,$(eval $(call rcx_corner,$(corner))))
+
+HANDOFF_CORNERS = slow typ fast
+handoff_db_search  = $(BUILD)/search/final.odb
+handoff_db_tukuche = $(HANDOFF_CHIP)/final.odb
+
+# $(call handoff_extraction,level,corner): one session a corner
+define handoff_extraction
+$(HANDOFF_SPEF)/$(1)_$(2).md5: $(handoff_db_$(1)) $(RCX_$(2)) flow/handoff_extract.tcl FORCE
+	$$(call factor_stamp,$(RCX_FACTOR_$(2)))
+$(HANDOFF_SPEF)/$(1)_$(2).spef: $(HANDOFF_SPEF)/$(1)_$(2).md5
+	@mkdir -p $(HANDOFF_VIEWS)/logs
+	$$(call route,$(1),flow/handoff_extract.tcl,IN_DB=$(handoff_db_$(1)) CORNER=$(2) RCX_RULES=$(RCX_$(2)) RCX_FACTOR=$(RCX_FACTOR_$(2)) OUT_SPEF=$$@,$(HANDOFF_SPEF)/$(1)_$(2),$(HANDOFF_VIEWS)/logs/12_extract_$(1)_$(2).log)
+endef
+$(foreach level,search tukuche,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_extraction,$(level),$(corner)))))
 
 # ============================================================================
 # Chip views
@@ -15,54 +73,50 @@ ADC_TYP = views/adc_dual10_typ.lib
 
 tukuche_TYP_LIBS = $(CELL_TYP) $(IO_TYP) $(call sram_typ,$(SRAM32)) $(ADC_TYP) $(BUILD)/search/search_typ.lib
 
-# The finish stage writes each level's corner parasitics beside final.spef
-$(foreach level,search tukuche,$(eval $(BUILD)/$(level)/final_slow.spef $(BUILD)/$(level)/final_fast.spef: $(BUILD)/$(level)/final.spef ;))
+CHIP_DB   = IN_DB=$(HANDOFF_CHIP)/final.odb
+CHIP_SDCS = FUNC_SDC=$(HANDOFF_VIEWS)/tukuche_func.sdc SHIFT_SDC=$(HANDOFF_VIEWS)/tukuche_shift.sdc
 
-CHIP_SDCS = FUNC_SDC=$(B_tukuche)/tukuche_func.sdc SHIFT_SDC=$(B_tukuche)/tukuche_shift.sdc
+chip_views: $(HANDOFF_VIEWS)/tukuche.lef $(HANDOFF_VIEWS)/tukuche_func.sdc $(HANDOFF_VIEWS)/tukuche_shift.sdc \
+            $(HANDOFF_VIEWS)/tukuche_slow.lib $(HANDOFF_VIEWS)/tukuche_typ.lib $(HANDOFF_VIEWS)/tukuche_fast.lib
 
-chip_views: $(B_tukuche)/tukuche.lef $(B_tukuche)/tukuche_func.sdc $(B_tukuche)/tukuche_shift.sdc \
-            $(B_tukuche)/tukuche_slow.lib $(B_tukuche)/tukuche_typ.lib $(B_tukuche)/tukuche_fast.lib
-
-$(B_tukuche)/chip_views.md5: $(B_tukuche)/final.odb $(B_tukuche)/final.spef $(B_tukuche)/final_slow.spef \
-                             $(B_tukuche)/final_fast.spef $(tukuche_SDC) $(tukuche_LIBS) $(filter %.lib,$(tukuche_VIEWS)) \
-                             $(tukuche_TYP_LIBS) $(tukuche_FAST_LIBS) flow/setup.tcl flow/corners.tcl flow/chip_views.tcl FORCE
+$(HANDOFF_VIEWS)/chip_views.md5: $(HANDOFF_CHIP)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF)/tukuche_$(corner).spef) \
+                                 $(tukuche_SDC) $(tukuche_LIBS) $(filter %.lib,$(tukuche_VIEWS)) $(tukuche_TYP_LIBS) \
+                                 $(tukuche_FAST_LIBS) flow/setup.tcl flow/corners.tcl flow/chip_views.tcl FORCE
 	$(stamp)
 
 # Abstract and the constraints of both modes, then one Liberty view a corner
-# timed with those constraints
-$(B_tukuche)/tukuche.lef $(B_tukuche)/tukuche_func.sdc $(B_tukuche)/tukuche_shift.sdc &: $(B_tukuche)/chip_views.md5
-	$(call route,tukuche,flow/chip_views.tcl,IN_DB=$(B_tukuche)/final.odb CORNER=slow $(CHIP_SDCS) OUT_LEF=$(B_tukuche)/tukuche.lef,$(B_tukuche)/chip_views,$(B_tukuche)/logs/12_views_constraints.log)
-$(B_tukuche)/tukuche_slow.lib: $(B_tukuche)/chip_views.md5 $(B_tukuche)/tukuche_func.sdc
-	$(call route,tukuche,flow/chip_views.tcl,IN_DB=$(B_tukuche)/final.odb CORNER=slow $(CHIP_SDCS) IN_SPEF=$(B_tukuche)/final_slow.spef OUT_LIB=$@,$(B_tukuche)/chip_views_slow,$(B_tukuche)/logs/12_views_slow.log)
-$(B_tukuche)/tukuche_typ.lib: $(B_tukuche)/chip_views.md5 $(B_tukuche)/tukuche_func.sdc
-	$(call route,tukuche,flow/chip_views.tcl,IN_DB=$(B_tukuche)/final.odb CORNER=typ CORNER_LIB_FILES="$(tukuche_TYP_LIBS)" $(CHIP_SDCS) IN_SPEF=$(B_tukuche)/final.spef OUT_LIB=$@,$(B_tukuche)/chip_views_typ,$(B_tukuche)/logs/12_views_typ.log)
-$(B_tukuche)/tukuche_fast.lib: $(B_tukuche)/chip_views.md5 $(B_tukuche)/tukuche_func.sdc
-	$(call route,tukuche,flow/chip_views.tcl,IN_DB=$(B_tukuche)/final.odb CORNER=fast CORNER_LIB_FILES="$(tukuche_FAST_LIBS)" $(CHIP_SDCS) IN_SPEF=$(B_tukuche)/final_fast.spef OUT_LIB=$@,$(B_tukuche)/chip_views_fast,$(B_tukuche)/logs/12_views_fast.log)
+# timed with those constraints and that corner's parasitics
+$(HANDOFF_VIEWS)/tukuche.lef $(HANDOFF_VIEWS)/tukuche_func.sdc $(HANDOFF_VIEWS)/tukuche_shift.sdc &: $(HANDOFF_VIEWS)/chip_views.md5
+	@mkdir -p $(HANDOFF_VIEWS)/logs
+	$(call route,tukuche,flow/chip_views.tcl,$(CHIP_DB) CORNER=slow $(CHIP_SDCS) OUT_LEF=$(HANDOFF_VIEWS)/tukuche.lef,$(HANDOFF_VIEWS)/chip_views,$(HANDOFF_VIEWS)/logs/12_views_constraints.log)
+$(HANDOFF_VIEWS)/tukuche_slow.lib: $(HANDOFF_VIEWS)/chip_views.md5 $(HANDOFF_VIEWS)/tukuche_func.sdc
+	$(call route,tukuche,flow/chip_views.tcl,$(CHIP_DB) CORNER=slow $(CHIP_SDCS) IN_SPEF=$(HANDOFF_SPEF)/tukuche_slow.spef OUT_LIB=$@,$(HANDOFF_VIEWS)/chip_views_slow,$(HANDOFF_VIEWS)/logs/12_views_slow.log)
+$(HANDOFF_VIEWS)/tukuche_typ.lib: $(HANDOFF_VIEWS)/chip_views.md5 $(HANDOFF_VIEWS)/tukuche_func.sdc
+	$(call route,tukuche,flow/chip_views.tcl,$(CHIP_DB) CORNER=typ CORNER_LIB_FILES="$(tukuche_TYP_LIBS)" $(CHIP_SDCS) IN_SPEF=$(HANDOFF_SPEF)/tukuche_typ.spef OUT_LIB=$@,$(HANDOFF_VIEWS)/chip_views_typ,$(HANDOFF_VIEWS)/logs/12_views_typ.log)
+$(HANDOFF_VIEWS)/tukuche_fast.lib: $(HANDOFF_VIEWS)/chip_views.md5 $(HANDOFF_VIEWS)/tukuche_func.sdc
+	$(call route,tukuche,flow/chip_views.tcl,$(CHIP_DB) CORNER=fast CORNER_LIB_FILES="$(tukuche_FAST_LIBS)" $(CHIP_SDCS) IN_SPEF=$(HANDOFF_SPEF)/tukuche_fast.spef OUT_LIB=$@,$(HANDOFF_VIEWS)/chip_views_fast,$(HANDOFF_VIEWS)/logs/12_views_fast.log)
 
 # ============================================================================
 # Hand-off folder
 # ============================================================================
 
-# Name in the folder and the file it is copied from.  The kit's extraction
-# rules are nominal, so the typical parasitics are the extraction itself and
-# the slow and fast ones the same with every capacitance scaled by 1.12 and
-# 0.88 in the header's C_UNIT (flow/finish.tcl).
+# Name in the folder and the file it is copied from
 HANDOFF_COPIES = \
-  tukuche.gds:$(B_tukuche)/final.gds \
-  tukuche.lef:$(B_tukuche)/tukuche.lef \
-  tukuche_slow.lib:$(B_tukuche)/tukuche_slow.lib \
-  tukuche_typ.lib:$(B_tukuche)/tukuche_typ.lib \
-  tukuche_fast.lib:$(B_tukuche)/tukuche_fast.lib \
-  tukuche.v:$(B_tukuche)/final.v \
-  search.v:$(B_search)/final.v \
-  tukuche_slow.spef:$(B_tukuche)/final_slow.spef \
-  tukuche_typ.spef:$(B_tukuche)/final.spef \
-  tukuche_fast.spef:$(B_tukuche)/final_fast.spef \
-  search_slow.spef:$(B_search)/final_slow.spef \
-  search_typ.spef:$(B_search)/final.spef \
-  search_fast.spef:$(B_search)/final_fast.spef \
-  tukuche_func.sdc:$(B_tukuche)/tukuche_func.sdc \
-  tukuche_shift.sdc:$(B_tukuche)/tukuche_shift.sdc \
+  tukuche.gds:$(HANDOFF_CHIP)/final.gds \
+  tukuche.lef:$(HANDOFF_VIEWS)/tukuche.lef \
+  tukuche_slow.lib:$(HANDOFF_VIEWS)/tukuche_slow.lib \
+  tukuche_typ.lib:$(HANDOFF_VIEWS)/tukuche_typ.lib \
+  tukuche_fast.lib:$(HANDOFF_VIEWS)/tukuche_fast.lib \
+  tukuche.v:$(HANDOFF_CHIP)/final.v \
+  search.v:$(BUILD)/search/final.v \
+  tukuche_slow.spef:$(HANDOFF_SPEF)/tukuche_slow.spef \
+  tukuche_typ.spef:$(HANDOFF_SPEF)/tukuche_typ.spef \
+  tukuche_fast.spef:$(HANDOFF_SPEF)/tukuche_fast.spef \
+  search_slow.spef:$(HANDOFF_SPEF)/search_slow.spef \
+  search_typ.spef:$(HANDOFF_SPEF)/search_typ.spef \
+  search_fast.spef:$(HANDOFF_SPEF)/search_fast.spef \
+  tukuche_func.sdc:$(HANDOFF_VIEWS)/tukuche_func.sdc \
+  tukuche_shift.sdc:$(HANDOFF_VIEWS)/tukuche_shift.sdc \
   adc_dual10.lef:$(ADC_LEF) \
   adc_dual10_slow.lib:$(ADC_LIB) \
   adc_dual10_typ.lib:$(ADC_TYP) \
@@ -83,81 +137,42 @@ endef
 $(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(copy))))
 
 # The pad list of the routed chip, which must agree with the committed one
-$(HANDOFF)/pads.rst $(HANDOFF)/pads.tsv &: $(B_tukuche)/final.def doc/pads.rst scripts/pad_list.py scripts/layout_files.py
+$(HANDOFF)/pads.rst $(HANDOFF)/pads.tsv &: $(HANDOFF_CHIP)/final.def doc/pads.rst scripts/pad_list.py scripts/layout_files.py
 	@mkdir -p $(@D)
 	@rm -f $(@D)/MANIFEST.tsv
-	$(PYTHON) scripts/pad_list.py --def $(B_tukuche)/final.def --build $(BUILD) --check doc/pads.rst \
+	$(PYTHON) scripts/pad_list.py --def $(HANDOFF_CHIP)/final.def --build $(BUILD) --check doc/pads.rst \
 	  --out $(HANDOFF)/pads.rst --tsv $(HANDOFF)/pads.tsv
 
 # ============================================================================
 # Checks and manifest
 # ============================================================================
 
-# The ADC stays a black box: its cell, named as its LEF macro, must be placed
-# in the chip and hold no shape and no instance on any layer.
-ADC_CELL       = $(shell awk '$$1 == "MACRO" {print $$2; exit}' $(ADC_LEF))
+# Every file there and not empty, the ADC's cell (its LEF macro) placed and
+# empty in the GDS, and each SPEF extracted with its own corner's rules and
+# factor
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+CHECK_HANDOFF   = $(HANDOFF_PYTHON) scripts/check_handoff.py $(addprefix --file ,$(HANDOFF_FILES)) \
+                  --gds tukuche.gds --adc-lef $(ADC_LEF) --top tukuche \
+                  $(foreach corner,$(HANDOFF_CORNERS),--rules $(corner)=$(RCX_$(corner)) --factor $(corner)=$(RCX_FACTOR_$(corner)))
 
-define handoff_black_box
-import sys
-import klayout.db as db
+handoff_check: $(RCX_slow) $(RCX_fast)
+	$(CHECK_HANDOFF) --folder $(HANDOFF)
 
-path, name, top_name = sys.argv[1:4]
-layout = db.Layout()
-layout.read(path)
-top = layout.cell(top_name)
-cell = layout.cell(name)
-if top is None or cell is None:
-    print(f"handoff: {path} has no cell {top_name if top is None else name}")
-    sys.exit(1)
-if cell.cell_index() not in top.called_cells():
-    print(f"handoff: cell {name} is not placed in {top_name} in {path}")
-    sys.exit(1)
-shapes = {}
-for index in layout.layer_indexes():
-    count = cell.shapes(index).size()
-    if count:
-        shapes[str(layout.get_info(index))] = count
-instances = cell.child_instances()
-if shapes or instances:
-    layers = ", ".join(f"{count} on {layer}" for layer, count in sorted(shapes.items())) or "none"
-    print(f"handoff: cell {name} in {path} is not empty: shapes {layers}, instances {instances}")
-    sys.exit(1)
-print(f"handoff: cell {name} in {path} is empty")
-endef
-export handoff_black_box
-
-# $(call check_handoff,folder): every file there and not empty, the ADC's
-# cell empty in the GDS; each fault is printed and the check then fails
-define check_handoff
-	@test -n "$(ADC_CELL)" || { echo "handoff: no MACRO in $(ADC_LEF)"; exit 1; }
-	@faults=0; \
-	 for name in $(HANDOFF_FILES); do \
-	   if [ ! -e $(1)/$$name ]; then echo "handoff: $$name is missing"; faults=$$((faults + 1)); \
-	   elif [ ! -s $(1)/$$name ]; then echo "handoff: $$name is empty"; faults=$$((faults + 1)); fi; \
-	 done; \
-	 if [ -s $(1)/tukuche.gds ]; then \
-	   $(HANDOFF_PYTHON) -c "$$handoff_black_box" $(1)/tukuche.gds $(ADC_CELL) tukuche || faults=$$((faults + 1)); \
-	 fi; \
-	 echo "handoff: $(1): $(words $(HANDOFF_FILES)) files checked, faults: $$faults"; \
-	 test $$faults -eq 0
-endef
-
-handoff_check:
-	$(call check_handoff,$(HANDOFF))
-
-# The manifest names the commit of the checkout and every change in it
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+# The manifest names the commit of the checkout and every change in it, the
+# chip and partition databases, and each SPEF's extraction
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/check_handoff.py
 	@rm -f $(HANDOFF)/MANIFEST.tsv
-	$(call check_handoff,$(HANDOFF))
+	$(CHECK_HANDOFF) --folder $(HANDOFF)
 	@commit=$$(git rev-parse HEAD) || { echo "handoff: no commit to name"; exit 1; }; \
 	 changes=$$(git status --porcelain) || exit 1; \
 	 { printf '# commit\t%s\n' $$commit; \
 	   if [ -n "$$changes" ]; then printf '# tree\tdirty, %d paths changed or untracked\n' $$(echo "$$changes" | wc -l); \
 	   else printf '# tree\tclean\n'; fi; \
 	   echo "$$changes" | sed -n 's/^\(..\) \(.*\)$$/# change\t\1\t\2/p'; \
+	   printf '# chip\t%s\t%s\n' $(HANDOFF_CHIP)/final.odb $$(sha256sum < $(HANDOFF_CHIP)/final.odb | cut -d ' ' -f 1); \
+	   printf '# partition\t%s\t%s\n' $(handoff_db_search) $$(sha256sum < $(handoff_db_search) | cut -d ' ' -f 1); \
 	   for name in $(filter %.spef,$(HANDOFF_FILES)); do \
-	     printf '# parasitics\t%s\t%s\n' $$name "$$(grep -m 1 '^\*C_UNIT' $(HANDOFF)/$$name)"; \
+	     printf '# parasitics\t%s\t%s\n' $$name "$$(grep -m 1 '^// extraction' $(HANDOFF)/$$name)"; \
 	   done; \
 	   printf 'file\tbytes\tsha256\tsource\n'; \
 	   for entry in $(HANDOFF_ENTRIES); do \
@@ -166,4 +181,4 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	       $$(sha256sum < $(HANDOFF)/$$name | cut -d ' ' -f 1) $${entry#*:}; \
 	   done; \
 	 } > $(HANDOFF)/MANIFEST.tsv.new && mv $(HANDOFF)/MANIFEST.tsv.new $(HANDOFF)/MANIFEST.tsv
-	@echo "handoff: $(HANDOFF)/MANIFEST.tsv, commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" || echo ', tree dirty')"
+	@echo "handoff: $(HANDOFF)/MANIFEST.tsv, chip $(HANDOFF_CHIP), commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" || echo ', tree dirty')"
