@@ -230,12 +230,12 @@ include tools/equivalence.mk
 # result and time to $(BUILD)/ci/steps.txt.  The sign-off configurations name
 # build/, so CI runs there.
 CI_SIGNOFF ?= lock,design,bench,coverage,mutants
-CI_STEPS    = tools signoff-search signoff-tukuche flow-search flow-tukuche early-search early-tukuche floorplan \
-              equivalence
+CI_STEPS    = tools signoff-search signoff-tukuche signoff-eco flow-search flow-tukuche early-search early-tukuche \
+              floorplan equivalence
 CI_MAKE     = $(MAKE) --no-print-directory PARTITION_VIEWS=placed
 
 .PHONY: ci ci-flow ci-steps $(addprefix ci-,$(CI_STEPS))
-ci: ci-tools ci-signoff-search ci-signoff-tukuche ci-flow
+ci: ci-tools ci-signoff-search ci-signoff-tukuche ci-signoff-eco ci-flow
 ci-flow: ci-flow-search ci-flow-tukuche ci-early-search ci-early-tukuche ci-floorplan ci-equivalence
 ci-steps:
 	@echo $(CI_STEPS)
@@ -257,8 +257,14 @@ ci-tools:
 
 ci-signoff-search:
 	$(call ci_step,signoff-search,signoff run signoff/search.toml --only $(CI_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff-ci/search)
+# The released chip's RTL is locked and its bench, coverage and mutants were
+# signed off at release 1.0 (make signoff-1.0 runs them again); CI holds its
+# sources to the lock and the design check, and runs the bench, coverage and
+# mutants on the chip of ECO 1
 ci-signoff-tukuche:
-	$(call ci_step,signoff-tukuche,signoff run signoff/tukuche.toml --only $(CI_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff-ci/tukuche)
+	$(call ci_step,signoff-tukuche,signoff run signoff/tukuche.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff-ci/tukuche)
+ci-signoff-eco:
+	$(call ci_step,signoff-eco,$(MAKE) --no-print-directory eco_rtl eco_tb && signoff run signoff/tukuche-eco1.toml --only $(CI_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff-ci/tukuche-eco1)
 
 ci-flow-search:
 	$(call ci_step,flow-search,$(CI_MAKE) search_global)

@@ -25,6 +25,20 @@ $(ECO_RTL)/applied: $(ECO_DIR)/rtl.md5
 	@patch -s -p0 -d $(ECO_DIR) < eco/rtl.patch
 	@touch $@
 
+# The testbench of the patched chip: tb/ with the ECO's test changes
+ECO_TB = $(ECO_DIR)/tb
+
+.PHONY: eco_tb
+eco_tb: $(ECO_TB)/applied
+$(ECO_DIR)/tb.md5: $(wildcard tb/*.sv) eco/tb.patch FORCE
+	$(stamp)
+$(ECO_TB)/applied: $(ECO_DIR)/tb.md5
+	@echo "eco: patched testbench"
+	@rm -rf $(ECO_TB) && mkdir -p $(ECO_TB)
+	@cp tb/*.sv $(ECO_TB)/
+	@patch -s -p0 -d $(ECO_DIR) < eco/tb.patch
+	@touch $@
+
 # ============================================================================
 # Synthesis of the patched chip, the equivalence reference
 # ============================================================================
@@ -132,4 +146,13 @@ $(B_ECO)/final.gds: $(B_ECO)/gds.md5
 	   > $(B_ECO)/logs/12_fill_active.log 2>&1 || { tail -20 $(B_ECO)/logs/12_fill_active.log; exit 1; }
 
 .PHONY: eco_finish eco_gds eco
-eco: eco_finish eco_gds
+eco: eco_synth eco_finish eco_gds
+
+# The README's picture of the ECO: the routed chip with the added cells
+.PHONY: eco_picture
+eco_picture: doc/images/tukuche_eco1.png
+doc/images/tukuche_eco1.png: $(B_ECO)/final.def $(B_ECO)/reports/eco1_added.txt flow/eco_picture.py flow/unit_picture.py
+	@echo "$(ECO_NAME): picture"
+	@$(PYTHON) flow/eco_picture.py --def $(B_ECO)/final.def --added $(B_ECO)/reports/eco1_added.txt --build $(BUILD) \
+	 --width 1000 --out $(B_ECO)/tukuche_eco1.png > $(B_ECO)/logs/picture.log 2>&1 || { tail -20 $(B_ECO)/logs/picture.log; exit 1; }
+	@$(CONVERT) $(B_ECO)/tukuche_eco1.png -colors 16 PNG8:$@
