@@ -22,8 +22,11 @@ module eco1_patch (
     input  logic [8:0] window_end,
     input  logic [8:0] sel_first_next,
     input  logic       job_cancel_next,
+    input  logic       record_type_2,
+    input  logic       record_payload_0,
     output logic [8:0] sel_first_d,
-    output logic       job_cancel_d
+    output logic       job_cancel_d,
+    output logic       frame_type_2
 );
 
     logic       brk_valid;
@@ -65,5 +68,9 @@ module eco1_patch (
     // the released D inputs of the scheduler's window start and job cancel
     assign sel_first_d  = cancel ? abandon_start : sel_first_next;
     assign job_cancel_d = job_cancel_next || cancel;
+
+    // Bit 2 of the record type (END is type 4) as the record FIFO's frame
+    // count reads it: an END counts only with payload 0x01
+    assign frame_type_2 = record_type_2 && record_payload_0;
 
 endmodule

@@ -67,11 +67,86 @@ for {set bit 0} {$bit < 3} {incr bit} {
   set tap(smp_channel\[$bit\]) [register_pin "u_channelizer.u_resampler.smp_channel\[$bit\]" Q]
 }
 
+set tap(record_type_2)    [register_pin {u_despreader.rec_bytes[6]} Q]
+set tap(record_payload_0) [register_pin {u_despreader.rec_bytes[8]} Q]
+
+# The record FIFO's frame count (FRAMES, STATUS.FRAME_DONE and irq) reads
+# bit 2 of the record type through gates of its own.  Those gates are found
+# as the loads of that bit, through its buffers, whose cones end only in the
+# registers of the frame count, and they read the patch's frame_type_2
+# instead.  A load whose cone reaches both kinds of register stops the stage.
+proc cone_registers {iterm} {
+  set seen {}
+  set registers {}
+  set queue [list [$iterm getInst]]
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen $inst]} {
+      continue
+    }
+    dict set seen $inst 1
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      lappend registers [string map {\\ {}} [$inst getName]]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend queue [$load getInst]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc frame_count_pins {net} {
+  set pins {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend pins {*}[frame_count_pins [[$inst findITerm X] getNet]]
+      continue
+    }
+    set frame 0
+    set other 0
+    foreach register [cone_registers $load] {
+      if {[regexp {^u_register_file\.(count_frames\[[0-9]+\]|status\[1\]|irq)\$} $register]} {
+        incr frame
+      } else {
+        incr other
+      }
+    }
+    if {$frame > 0 && $other > 0} {
+      error "eco: [$inst getName]/[[$load getMTerm] getName] feeds the frame count and other registers"
+    }
+    if {$frame > 0} {
+      lappend pins $load
+    }
+  }
+  return $pins
+}
+
 # The patch drives the D pins of the scheduler's window start and of the job
-# cancel in place of their released logic, which then feeds the patch
+# cancel in place of their released logic, which then feeds the patch, and
+# the frame count's pins of the record type's bit 2
 set driven(job_cancel_d) [list [$register(u_despreader.job_cancel) findITerm D]]
 for {set bit 0} {$bit < 9} {incr bit} {
   set driven(sel_first_d\[$bit\]) [list [$register(u_despreader.sel_first\[$bit\]) findITerm D]]
+}
+set driven(frame_type_2) [frame_count_pins $tap(record_type_2)]
+if {[llength $driven(frame_type_2)] == 0} {
+  error "eco: no gate of the frame count reads the record type's bit 2"
+}
+foreach iterm $driven(frame_type_2) {
+  puts "eco: frame count pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] reads frame_type_2"
 }
 
 # ============================================================================
