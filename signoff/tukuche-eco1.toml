@@ -167,3 +167,28 @@ built     = "build/views/adc_dual10_fast.lib"
 [frozen]
 start  = "build/tukuche/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# The ECO's own targets.  The patch synthesizes to 329 cells; with a buffer
+# at each of the 22 released nets that it reads, four clock leaves and room
+# for repair's buffers, it may add half as many again.  No released cell may
+# be removed, resized or moved.  The routes of the 486 nets on its pins and
+# of neighbours that the router moves may change, up to twice that count.
+[[goal]]
+figure = "cells_added"
+max    = 500
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1000
