@@ -80,17 +80,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +start=31",
       "+test=ring",
-      "+test=offsets +start_lag_bits=1",
-      "+test=zero_psdu",
-      "+test=noise_frame",
-      "+test=align",
-      "+test=resets",
-      "+test=search_reset",
-      "+test=capture_reset",
-      "+test=overflow",
-      "+test=last_detect",
+      "+test=offsets +start=35",
+      "+test=zero_psdu +start=8",
+      "+test=noise_frame +start=22",
+      "+test=align +start=3",
+      "+test=resets +start=39",
+      "+test=search_reset +start=14",
+      "+test=capture_reset +start=30",
+      "+test=overflow +start=26",
+      "+test=last_detect +start=17",
       "+test=test_mode"
     ]
   },

@@ -70,11 +70,11 @@
   "bench": {
     "top": "tukuche_tb",
     "files": [
-      "tb/tukuche_tb_pkg.sv",
-      "tb/ring_host.sv",
-      "tb/ring_part.sv",
-      "tb/output_receiver.sv",
-      "tb/tukuche_tb.sv"
+      "build/eco/tb/tukuche_tb_pkg.sv",
+      "build/eco/tb/ring_host.sv",
+      "build/eco/tb/ring_part.sv",
+      "build/eco/tb/output_receiver.sv",
+      "build/eco/tb/tukuche_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -82,18 +82,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +start=31",
       "+test=ring",
-      "+test=offsets +start_lag_bits=1",
-      "+test=zero_psdu",
-      "+test=noise_frame",
-      "+test=align",
-      "+test=resets",
-      "+test=search_reset",
-      "+test=capture_reset",
-      "+test=overflow",
-      "+test=last_detect",
-      "+test=test_mode"
+      "+test=offsets +start=35",
+      "+test=zero_psdu +start=8",
+      "+test=noise_frame +start=22",
+      "+test=align,last_detect +start=3",
+      "+test=resets +start=39",
+      "+test=search_reset +start=14",
+      "+test=capture_reset +start=30",
+      "+test=overflow +start=26",
+      "+test=test_mode",
+      "+test=break_states,break_extend,break_pause +start=17 +watchdog_us=8000"
     ]
   },
   "spec": "doc/specification.rst",

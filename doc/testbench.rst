@@ -21,43 +21,90 @@ counts for every capture start, and for the sweep case the results for
 every start of the sweep (section 3.3). ``python3 -m model.vectors --check``
 recomputes every such file and compares it.
 
+The testbench drives ``adc_clk`` and so decides which ADC words the capture
+takes. It holds the clock low while CAPTURE_EN is written and at every
+planned capture break, so that the words that reach the channelizer follow
+from counts of clock edges and not from the phases of the three clocks
+(section 3.1). The ring host steps once at each rising edge of ``ring_clk``
+and then signals the tests, which read its state only after that step.
+
 The testbench runs in Verilator, as the sign-off command builds it, and in
-the simulator of ``tools/README.rst``. Each run is one ``+test=`` entry of
-``design.json`` and ends with ``BENCH PASS`` only when every check passed.
+the simulator of ``tools/README.rst``. Each run is one ``+test=`` entry of a
+design's bench. ``+test`` names one test or several, separated by commas,
+which then run in turn with the clock settings of the first. ``+start=N``
+gives the capture start of every playback from ``rst_n`` in the run, and a
+run with such a playback fails without it. A run ends with ``BENCH PASS``
+only when every check passed.
+
+The released chip is ``design.json``, with the RTL of ``rtl/``. The chip
+after ECO 1 is ``designs/tukuche-eco1.json``, with the patched RTL of
+``build/eco/rtl`` and a bench made from ``tb/`` and ``eco/tb.patch`` in
+``build/eco/tb``. The patch adds the break tests of section 3.5 and lets a
+playback judged leniently take END 0x00 right after a DETECT record, which a
+break gives for a frame abandoned in its PHR. The released bench takes such a
+record only where the model has it.
 
 2. Runs
 =======
 
-The runs and the way each playback is judged are given in the following
-table. A playback judged exactly is matched against the model's records and
-counters at one start (section 3), and one judged leniently may lose or cut
-frames but may not decode a complete frame that the model does not have.
+The runs of the released chip and the way each playback is judged are given
+in the following table. A playback judged exactly is matched against the
+model's records and counters at the run's capture start (section 3), and one
+judged leniently may lose or cut frames but may not decode a complete frame
+that the model does not have.
 
-================  ====================================================  ==============================
-Run               Playbacks                                             Judged
-================  ====================================================  ==============================
-workload          f_workload from ``rst_n``, hypothesis rate            exactly from reset
-ring              no playback, the ring protocol, reset values and      register values
-                  the ``rst_n`` sweep
-offsets           b_offsets_drift, f_workload at +0.5% ``adc_clk``,     exactly from reset
-                  each playback one ``ring_clk`` period later
-                  (``+start_lag_bits=1``)
-zero_psdu         d_zero_psdu, a_single_frame, f_workload at -0.5%      exactly from reset
-noise_frame       c_noise_then_frame, g_bins_bad_sfd, then              exactly from reset, the last
-                  a_single_frame with DESPREAD_EN at 0                  a tag cycle later (counts)
-align             e_align_dwell4, e_align_dwell1                        exactly from reset
-resets            f_workload through every soft reset, then             leniently, then exactly from
-                  a_single_frame after ``rst_n`` in mid-traffic         reset
-search_reset      f_workload through a SEARCH reset and a channel       leniently, then exactly a tag
-                  turned off and on, then e_align_dwell4                cycle later
-capture_reset     f_workload through CAPTURE resets, then               leniently, then exactly
-                  h_single_dwell1 after CAPTURE resets on quiet input   against the sweep
-overflow          f_workload with OUTPUT_EN at 0, capture overflow,     held records in order, then
-                  then h_single_dwell1 twice                            exactly against the sweep
-last_detect       e_align_dwell4, LAST_DETECT read at each detection    exactly from reset
-test_mode         no playback, the ring, resets, capture and            register values and counts
-                  ``out_clk`` in test mode
-================  ====================================================  ==============================
+================  =====  ====================================================  ==============================
+Run               Start  Playbacks                                             Judged
+================  =====  ====================================================  ==============================
+workload          31     f_workload from ``rst_n``, hypothesis rate            exactly from reset
+ring              \-     no playback, the ring protocol, reset values and      register values
+                         the ``rst_n`` sweep
+offsets           35     b_offsets_drift, f_workload at +0.5% ``adc_clk``      exactly from reset
+zero_psdu         8      d_zero_psdu, a_single_frame, f_workload at -0.5%      exactly from reset
+noise_frame       22     c_noise_then_frame, g_bins_bad_sfd, then              exactly from reset, the last
+                         a_single_frame with DESPREAD_EN at 0                  a tag cycle later (counts)
+align             3      e_align_dwell4, e_align_dwell1                        exactly from reset
+resets            39     f_workload through every soft reset, then             leniently, then exactly from
+                         a_single_frame after ``rst_n`` in mid-traffic         reset
+search_reset      14     f_workload through a SEARCH reset and a channel       leniently, then exactly a tag
+                         turned off and on, then e_align_dwell4                cycle later
+capture_reset     30     f_workload through three CAPTURE resets at fixed      leniently, then exactly
+                         words, then h_single_dwell1 after CAPTURE resets on   against the sweep
+                         quiet input
+overflow          26     f_workload with OUTPUT_EN at 0, capture overflow,     held records in order, then
+                         then h_single_dwell1 twice                            exactly against the sweep
+last_detect       17     e_align_dwell4, LAST_DETECT read at each detection    exactly from reset
+test_mode         \-     no playback, the ring, resets, capture and            register values and counts
+                         ``out_clk`` in test mode
+================  =====  ====================================================  ==============================
+
+The offsets run plays f_workload at a start of 35 words. There a detection of
+channel 7 has its peak at tag 255, the last sample of its dwell symbol, and
+its context starts at u = 256 while the newest written sample is 255. That
+lag of 447 lay inside the abandon band of the Tukuche-PS Despreader Unit,
+section 4, until the band was made to end at 446, and the run keeps the case.
+
+The chip after ECO 1 has the twelve runs of the next table. They hold every
+run of the released chip with its start and checks, align and last_detect in
+one run, and the three break tests in another.
+
+=====================================  =====  ==========================================================
+Run                                    Start  Tests
+=====================================  =====  ==========================================================
+workload                               31     as released
+ring                                   \-     as released
+offsets                                35     as released
+zero_psdu                              8      as released
+noise_frame                            22     as released
+align,last_detect                      3      align, then last_detect, both at a start of 3 words
+resets                                 39     as released
+search_reset                           14     as released
+capture_reset                          30     as released
+overflow                               26     as released
+test_mode                              \-     as released
+break_states,break_extend,break_pause  17     i_break_states, j_break_extend, k_break_pause, each
+                                              exactly from reset (section 3.5), watchdog 8 ms
+=====================================  =====  ==========================================================
 
 3. Exact checks
 ===============
@@ -65,15 +112,20 @@ test_mode         no playback, the ring, resets, capture and            register
 3.1 Capture start
 -----------------
 
-The ports do not show which ADC word the capture took first. The model
-gives results for every capture start of 0 to 39 zero words before word 0
-of a case, because the CAPTURE_EN write executes within the eight bit times
-before its forwarded start bit and then crosses into ``adc_clk``. After a
-playback from ``rst_n`` the testbench takes the starts at which every
-record agrees with the model: per channel the PHR, DATA and END records are
-the model's, the DETECT record before each PHR is the model's, and every
-DETECT record is a detection that the model raised. At such a start
-DETECTIONS, FRAMES, LAST_DETECT and LAST_PEAK equal the model's.
+The ports do not show which ADC word the capture takes first, so the
+testbench sets it. ``adc_clk`` stops low before CTRL is written with
+CAPTURE_EN and starts again once the write has been forwarded, and so has
+executed. CAPTURE_EN then reaches the capture's enable synchronizer at the
+first edge after the restart, and the word that the ADC model drives at that
+edge is the first that the capture FIFO takes. The ADC model plays
+``+start`` zero words from that edge and then word 0 of the case. The model gives
+results for every start of 0 to 39 zero words, and a playback from ``rst_n``
+is judged at the run's start alone: per channel the PHR, DATA and END
+records are the model's, the DETECT record before each PHR is the model's,
+and every DETECT record is a detection that the model raised. DETECTIONS,
+FRAMES, LAST_DETECT and LAST_PEAK then equal the model's. At a start of 27
+or 37 words the model decodes other frames of e_align_dwell1 than its
+expected file has, and no run uses either.
 
 3.2 A tag cycle later
 ---------------------
@@ -83,18 +135,18 @@ words) after a playback from ``rst_n``, with the capture on throughout and
 quiet words between, finds the channelizer as it was at that start. The
 testbench plays its word 0 at that ADC edge and sets SEARCH_EN in the
 symbol before tag 0, so that the first dwell starts at tag 0 as after a
-reset. The playback is then judged at the starts of the earlier playback.
+reset. The playback is then judged at the run's start.
 
 3.3 Sweep
 ---------
 
-A CAPTURE reset or a capture overflow loses quiet words of a count that the
-ports do not show, and the channelizer's tag counter runs on. The sweep case
-h_single_dwell1 has a dwell of one symbol, so its results repeat every
-640 words with tags 64 higher. The model gives its results for every count
-of 0 to 639 words before word 0, and the testbench takes the starts and the
-tag offset (a multiple of 64) at which every record agrees, as in
-section 3.1. ``python3 -m model.vectors --model-checks`` checks that the
+A CAPTURE reset at a random cycle or a capture overflow loses quiet words of
+a count that the ports do not show, and the channelizer's tag counter runs
+on. The sweep case h_single_dwell1 has a dwell of one symbol, so its results
+repeat every 640 words with tags 64 higher. The model gives its results for
+every count of 0 to 639 words before word 0, and the testbench takes the
+starts and the tag offset (a multiple of 64) at which every record agrees, as
+in section 3.1. ``python3 -m model.vectors --model-checks`` checks that the
 frame decodes at every start of the sweep.
 
 3.4 Free order and false alarms
@@ -110,7 +162,97 @@ start it lists the pairs of FALSE_ALARMS and DETECT_IGNORED that these
 orders give. The testbench waits until CONTEXT_STATE reads 0, as the model
 runs every context on the quiet input until it is idle, and then requires
 the chip's pair to be one of the listed pairs. Where no detection falls in
-the band the list has one pair and both counts are exact.
+the band the list has one pair and both counts are exact. FRAMES is checked
+against the END records with payload 0x01 and against the model.
+
+3.5 Capture breaks
+------------------
+
+The break cases of the patched chip plan their breaks in the header of
+their ``.adc`` file, one line each:
+
+.. code-block:: text
+
+   // start   17
+   // break   7400 reset 16
+   // break   39736 reset 16 end 7
+
+A break comes after the given number of words of the capture, counted from
+its first word, and is a CAPTURE reset or a CAPTURE_EN pause. The given
+count of case words is left out after it, as if they had arrived during the
+break, and ``end C`` times a reset against the END of channel C's frame. The
+model takes the words in the order the channelizer takes them and a break
+at each planned count (``model.chip.run`` with ``breaks``), and the
+testbench makes the chip take the same words.
+
+``adc_clk`` stops once the planned count of words has been taken. For a
+CAPTURE reset the count is a multiple of 8, and two more edges carry
+fillers, so that the capture FIFO holds a whole number of channelizer frames
+when the clock stops and drains to empty while the ring access runs. No
+frame is in flight when the reset reaches the FIFO. The reset is written
+while the clock is held. The words in the ADC word register and on the ADC
+bus when the clock stopped, and those of the two edges after the restart,
+in which the write side's reset synchronizer releases, are lost, and all
+four are fillers. For a pause the clock stops after the edge of the last word
+before the break, CAPTURE_EN is cleared, and four edges follow. The capture still writes the
+two words in its registers and then takes no word, so the FIFO keeps the
+words short of a channelizer frame. CAPTURE_EN is set again with the clock
+held, and the next word is the first after the break. The model is asked
+with the first word after each break. A hold without a break loses no word.
+
+The model checks each break case as it writes it. No window may depend on
+when the chip decides it against a break (the model's ``timing`` list), and
+the last sample before a break may not lie two to four samples before the
+end of a dwell. Since ``adc_clk`` stops there, every window that ends before
+the break is decided during the hold, and a detection due within three
+samples of such a window would then be judged after it, where the model
+judges it before. The windows that change a context's state end out of the
+free band of every detection (section 3.4), so FALSE_ALARMS and
+DETECT_IGNORED are exact in all three cases with eight bins.
+
+The three cases and what each decides are given in the following table.
+All play at a start of 17 words with dwell settings of their own.
+
+==============  ====================================================================================
+Case            Breaks and what the records show
+==============  ====================================================================================
+i_break_states  four CAPTURE resets, 16 words left out at each, 994 to 1,220 tags apart: channel 1 in
+                SFD search (abandoned, one false alarm, then decoded from the rest of its preamble),
+                channel 3 in its PHR (END 00 with no PHR record), channel 5 in its PSDU (PHR, one
+                DATA byte, END 00), and channel 7 after its last window is written (END 01)
+j_break_extend  two CAPTURE resets 60 tags apart, no word left out. Channel 2's second PHR window
+                holds the first region and waits for the first tag of the second, since the
+                history writes samples in pairs, so it is decided against the extended region and
+                abandoned (END 00, no PHR record). Channel 6's frame after both decodes
+k_break_pause   three CAPTURE_EN pauses, each keeping five old words in the FIFO. At the first,
+                channel 4's window ends on the region's first tag and channel 0's one sample
+                before it, so a first tag one off either way changes the records. At the second
+                200 words are left out in channel 6's PSDU. At the third, channel 3's context
+                starts on the region's last tag
+==============  ====================================================================================
+
+The reset of i_break_states that is timed against channel 7's END must come
+after the frame's last sample is written and before its END leaves. The
+clock stops 40 words before the frame's last word while the RESET write is
+posted, and starts again so that the last word is written 800 ns before the
+write executes, 3 to 4 core clocks after the ring edge that follows the one
+that sampled bit 63. The last sample is written about 500 ns after the last
+word, and the END follows the window's 90 clocks or more. The testbench
+checks at the port that the END left after the write executed, and the
+exact match shows that the frame's last words were taken before the reset.
+The instant of the reset between the two is set by these timings and is not
+seen at the ports.
+
+In a probe run of break_states in the simulator, which watched signals inside
+the chip, channel 7's last sample was written 300 ns before the CAPTURE reset
+request rose, and its END record was offered 517 ns after it.
+
+The checks of the break tests were seen to fail on the five patches
+``tests/cases/chip/bad_break_*.patch`` (a second break that moves the
+region's first tag, a region one tag early, one tag late or seven tags
+long, and a CAPTURE reset that marks no break), each applied to a copy of the
+patched RTL and run in the simulator. Each failed in the case that its
+header names.
 
 4. Checks that are not exact
 ============================
@@ -122,7 +264,15 @@ given.
 Check                                            Reason
 ===============================================  ==================================================
 f_workload through soft resets (resets,          the resets land at random cycles, which the ports
-search_reset, capture_reset)                     do not show, and cut frames at those points
+search_reset)                                    do not show, and cut frames at those points
+f_workload through CAPTURE resets                the words are known, but the run asserts that no
+(capture_reset)                                  wrong frame ends whole, which release 1.0 does not
+                                                 meet (section 5), and on the patched chip the
+                                                 model lists windows there whose outcome depends on
+                                                 timing
+CAPTURE resets on quiet input (capture_reset)    the resets land at random cycles, with frames in
+                                                 flight and stale FIFO words, so the playback after
+                                                 them is judged against the sweep
 f_workload with OUTPUT_EN at 0 (overflow)        the records that fit the full record FIFO depend
                                                  on the order in which the channels offer them,
                                                  which the model gives only within a channel, so
@@ -130,10 +280,13 @@ f_workload with OUTPUT_EN at 0 (overflow)        the records that fit the full r
                                                  order and against the counts sent and dropped
 FALSE_ALARMS and DETECT_IGNORED where a          the order is free within the band, so the chip's
 detection falls in the 48-sample band            pair is one of a list (section 3.4)
-tags after a CAPTURE reset or a capture          known only to a multiple of 64, since the tag
-overflow                                         counter is not visible at the ports
+tags after a CAPTURE reset at a random cycle     known only to a multiple of 64, since the tag
+or a capture overflow                            counter is not visible at the ports
 HYP_COUNT                                        within six samples of every enabled channel, since
-                                                 each write executes within eight bit times
+                                                 the write that clears SEARCH_EN executes within
+                                                 eight bit times
+the instant of the timed CAPTURE reset           only its lower bound against the END is seen at the
+(break_states)                                   port (section 3.5)
 test_mode run                                    counts only, since test mode does not process ADC
                                                  data as in normal operation
 ===============================================  ==================================================
@@ -141,35 +294,38 @@ test_mode run                                    counts only, since test mode do
 The checks of the test_mode run were seen to fail on the two patches
 ``tests/cases/chip/bad_test_mode_*.patch``, applied to a copy of the RTL.
 
+A break with a channelizer frame in flight, where the frame pops stale FIFO
+words, cannot be placed at a known word, so no break case has one. It is met
+by the CAPTURE resets at random cycles of the resets and capture_reset runs,
+judged leniently, and by ``python3 -m model.breaks --check``. A late
+detection, whose peak lies before the first of two breaks and which arrives
+after the second, has its first window across both regions, because the
+search gives the tag of the peak in the last symbol of its dwell. Such a
+window is abandoned whether or not the region kept its first tag, so
+break_extend decides that with the window that waits for the second break
+instead.
+
 5. Known misses
 ===============
 
-Every run passes in Verilator. In the simulator of ``tools/README.rst`` the
-capture start after ``rst_n`` comes out at 35 words instead of 30 or 31,
-because the playback starts at the ``ring_clk`` edge at which the ring host
-sees the forwarded start bit, and the two simulators order those two
-processes differently. The random numbers drawn from one seed differ between
-the two as well. ``+start_lag_bits=1`` moves a Verilator run to the start of
-35 words, and the offsets run of the sign-off's bench is played at that
-start.
+The capture start no longer depends on the simulator, and every run gives the
+same result in both. The random numbers drawn from one seed still differ
+between the two, so the clock phases and the random cycles of the soft resets
+differ, but no exact check depends on them.
 
-At that start a detection of channel 7 has its peak at tag 255, the last
-sample of its dwell symbol. The context starts at u = 256 while the newest
-written sample is 255, which gave the lag L = 447, then inside the abandon
-band of the Tukuche-PS Despreader Unit, section 4. The frame was lost
-(FRAMES 15, the model 16, one more false alarm), and the workload, offsets,
-zero_psdu and overflow runs failed in the simulator. The abandon band now
-ends at 446, and those four runs pass in both simulators.
+The capture_reset run of the released chip fails in both simulators. The
+first of its three CAPTURE resets garbles the PSDU of a channel 6 frame (0xA4
+read as 0x14), which then ends whole with END 0x01. The run allows cut and
+lost frames but no wrong complete frame, which the specification does not
+promise for release 1.0 after words are discarded. The patched chip ends that
+frame with END 0x00, and the run passes there. The failure is the same line in
+both simulators, apart from the clock phases in its time:
 
-One run still fails in the simulator of ``tools/README.rst``, for the cause
-in the following table.
+.. code-block:: text
 
-==========================  ==================================================================
-Run                         Cause
-==========================  ==================================================================
-capture_reset               A CAPTURE reset in mid-traffic garbles the PHR of a channel 6
-                            frame (0x01 read as 0x0B), which then decodes as a complete frame
-                            of 11 bytes with END 0x01. The lenient check allows cut and lost
-                            frames but no wrong complete frame, which the specification does
-                            not promise after words are discarded.
-==========================  ==================================================================
+   MISMATCH 697145.930 ns: f_workload channel 6: frame PHR 01 PSDU 14 END decoded, not in the model
+
+Release 1.0 counts every END record in FRAMES and STATUS.FRAME_DONE, END 0x00
+included, where the Interface Description, section 5.3, counts those with
+payload 0x01. No run of the released chip gives END 0x00, so none shows it.
+The patched chip counts only END 0x01, which the break runs check.

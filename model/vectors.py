@@ -12,6 +12,7 @@ from pathlib import Path
 import numpy as np
 
 from model import chip
+from model.breaks import Regions
 from model.despreader import WINDOW, Despreader
 from model.frames import ADC_RATE, SFD, Frame, adc_words, amplitude_for_snr, baseband
 
@@ -65,6 +66,12 @@ SWEEP_STARTS = range(640)
 
 @dataclass
 class Case:
+    """A chip case. A case with breaks is played at one capture start, and
+    each break is (words, kind, skip) or (words, kind, skip, channel): after
+    words words of the capture a CAPTURE reset ("reset") or a CAPTURE_EN pause
+    ("pause"), with skip words of the case left out, and for a reset that
+    must come between the last window of a frame and its END, that frame's
+    channel."""
     name: str
     title: str
     frames: list
@@ -72,6 +79,8 @@ class Case:
     words: int = 0
     seed: int = 1
     noise_rms: float = NOISE_RMS
+    start: int = None
+    breaks: tuple = ()
 
     def __post_init__(self):
         if not self.words:
@@ -215,10 +224,100 @@ def single_frame_dwell1():
                 [frame], chip.Settings(dwell=1, shift=2, floor=0x0400, ratio=0x28, channel_mask=0x08))
 
 
+# ----------------------------------------------------------------------------
+# Capture breaks (patched design)
+# ----------------------------------------------------------------------------
+
+# The bench plays every break case at this capture start, and the breaks are
+# placed for it
+BREAK_START = 17
+
+
+def tag_words(tag):
+    """Capture words before the channelizer frame whose output is the tag."""
+    frame = tag + tag // 4
+    return 8 * frame
+
+
+def frame_word(tag):
+    """Case word at which a frame starts to reach the channel samples near tag."""
+    return tag * WORDS_PER_SAMPLE - CHANNEL_DELAY_WORDS
+
+
+def break_states():
+    # A CAPTURE reset while one context is in SFD search (channel 1), one in
+    # its PHR (channel 3), one in its PSDU (channel 5), and one after the last
+    # window of channel 7's frame is written (samples 3908 to 3972, written as
+    # the word of samples 3972 and 3973). Each reset is more than 512 tags after
+    # the one before, so every region stands alone, and no other context runs
+    # at a reset. The windows that change a context's state end 6 to 11
+    # samples after a symbol boundary, out of the free band of every detection.
+    amplitude = level(20)
+    frames = [Frame(channel=1, psdu=bytes([0x5A, 0xC3]), start=frame_word(451),
+                    amplitude=amplitude, phase=0.3),
+              Frame(channel=3, psdu=bytes([0x81, 0x3E]), start=frame_word(1093),
+                    amplitude=amplitude, phase=1.2),
+              Frame(channel=5, psdu=bytes([0xA7, 0x1C]), start=frame_word(2056),
+                    amplitude=amplitude, phase=2.1),
+              Frame(channel=7, psdu=bytes([0x96, 0x4B]), start=frame_word(2950),
+                    amplitude=amplitude, phase=-0.6)]
+    breaks = ((tag_words(740), "reset", 16), (tag_words(1760), "reset", 16),
+              (tag_words(2980), "reset", 16), (tag_words(3974), "reset", 16, 7))
+    return Case("i_break_states", "CAPTURE resets in SFD search, PHR, PSDU and before a frame's END",
+                frames, chip.Settings(dwell=1, shift=2, floor=0x0400, ratio=0x28, channel_mask=0xFF),
+                seed=13, start=BREAK_START, breaks=breaks)
+
+
+def break_extend():
+    # Two CAPTURE resets 60 tags apart, no word left out. Channel 2's second
+    # PHR window (samples 1754 to 1818) holds the first region and waits for
+    # sample 1819, the first of the second region, since the history writes
+    # samples in pairs. It is decided after the second break, against the
+    # extended region, and a region whose first tag had moved to the second
+    # break would let it give the PHR record. Channel 6 starts after both.
+    amplitude = level(20)
+    frames = [Frame(channel=2, psdu=bytes([0x3C, 0x5A]), start=frame_word(1048) - 11,
+                    amplitude=amplitude, phase=0.8),
+              Frame(channel=6, psdu=bytes([0xE1]), start=frame_word(1768) - 11,
+                    amplitude=amplitude, phase=2.4)]
+    breaks = ((tag_words(1759), "reset", 0), (tag_words(1819), "reset", 0))
+    return Case("j_break_extend", "two CAPTURE resets 60 tags apart, a window of the first decided after the second",
+                frames, chip.Settings(dwell=4, shift=2, floor=0x0800, ratio=0x28, channel_mask=0xFF),
+                seed=17, start=BREAK_START, breaks=breaks)
+
+
+def break_pause():
+    # Three CAPTURE_EN pauses, each after five words of a channelizer frame,
+    # which the capture FIFO keeps. At the first no word is left out, and the
+    # region starts at tag 1481: channel 4's window that ends there completes
+    # a DATA byte and channel 0's window that ends one sample earlier
+    # completes its SFD, so a first tag one off either way changes the
+    # records. At the second, 200 words are left out while channel 6 is in its
+    # PSDU and channel 1 in its preamble. At the third, channel 3's first
+    # detection peaks at tag 4065, so its first window starts on the last tag
+    # of the region (4059 to 4066), and a shorter region would not abandon it.
+    amplitude = level(20)
+    frames = [Frame(channel=4, psdu=bytes([0x6D, 0x92, 0x4F]), start=frame_word(581) + 12,
+                    amplitude=amplitude, phase=1.7),
+              Frame(channel=0, psdu=bytes([0xB5]), start=frame_word(836) + 12,
+                    amplitude=amplitude, phase=0.2),
+              Frame(channel=6, psdu=bytes([0x1E, 0x77, 0xC8]), start=frame_word(2280) + 12,
+                    amplitude=amplitude, phase=-1.1),
+              Frame(channel=1, psdu=bytes([0x2B]), start=frame_word(2990) + 12,
+                    amplitude=amplitude, phase=0.5),
+              Frame(channel=3, psdu=bytes([0x47]), start=frame_word(4018) + 12,
+                    amplitude=amplitude, phase=2.9)]
+    breaks = ((tag_words(1481) + 5, "pause", 0), (tag_words(3210) + 5, "pause", 200),
+              (tag_words(4059) + 5, "pause", 0))
+    return Case("k_break_pause", "CAPTURE_EN pauses with old words kept in the capture FIFO",
+                frames, chip.Settings(dwell=2, shift=2, floor=0x0600, ratio=0x28, channel_mask=0xFF),
+                seed=19, start=BREAK_START, breaks=breaks)
+
+
 def cases():
     return [single_frame(), offsets_and_drift(), noise_then_frame(), zero_psdu(),
             alignment_dwell4(), alignment_dwell1(), workload(), bin_centres_and_bad_sfd(),
-            single_frame_dwell1()]
+            single_frame_dwell1(), break_states(), break_extend(), break_pause()]
 
 # ----------------------------------------------------------------------------
 # Files
@@ -237,7 +336,59 @@ def settings_lines(case):
         f"// ratio   0x{settings.ratio:02x}",
         f"// mask    0x{settings.channel_mask:02x}",
         "// word 0 is the first word the channelizer takes, with the search already enabled",
-    ]
+    ] + break_lines(case.start, case.breaks)
+
+
+def break_lines(start, breaks):
+    if not breaks:
+        return []
+    lines = [f"// start   {start}",
+             "// break: words of the capture before it, reset or pause, case words left out, "
+             "and the channel of a frame whose END comes after the reset"]
+    for words, kind, skip, *channel in breaks:
+        lines.append(f"// break   {words} {kind} {skip}" + (f" end {channel[0]}" if channel else ""))
+    return lines
+
+
+def read_breaks(path):
+    """Capture start and breaks of a stimulus file, (None, ()) for a case without breaks."""
+    start = None
+    breaks = []
+    for line in Path(path).read_text().splitlines():
+        if not line.startswith("//"):
+            break
+        parts = line[2:].split()
+        if len(parts) >= 2 and parts[0] == "start":
+            start = int(parts[1])
+        elif len(parts) >= 4 and parts[0] == "break":
+            entry = (int(parts[1]), parts[2], int(parts[3]))
+            if len(parts) == 6 and parts[4] == "end":
+                entry += (int(parts[5]),)
+            breaks.append(entry)
+    return start, tuple(breaks)
+
+
+def consumed(words, start, breaks):
+    """The words that the channelizer takes: start zeros, the case with the
+    words of each break left out, and the quiet tail."""
+    parts = [np.zeros(start, dtype=np.int64)]
+    taken = start
+    position = 0
+    for words_before, _, skip, *_ in sorted(breaks):
+        count = words_before - taken
+        if count < 0:
+            raise ValueError(f"break after {words_before} words, {taken} taken already")
+        parts.append(words[position:position + count])
+        position += count + skip
+        taken = words_before
+    parts.append(words[position:])
+    parts.append(np.zeros(QUIET_TAIL_WORDS, dtype=np.int64))
+    return np.concatenate(parts)
+
+
+def break_words(breaks):
+    """The model's breaks: the index of the first word after each."""
+    return [words for words, *_ in breaks]
 
 
 def write_stimulus(case, folder):
@@ -312,7 +463,7 @@ def free_order(detection, changes):
                    for channel, end in changes))
 
 
-def orders(chan_i, chan_q, detections, mask):
+def orders(chan_i, chan_q, detections, mask, regions=None):
     """False alarms and ignored detections of every order that the free band
     allows, as a set of pairs, and the detections whose order is free in any
     of them. The contexts are independent, so each channel's orders are
@@ -328,7 +479,7 @@ def orders(chan_i, chan_q, detections, mask):
         runs = 0
         while pending:
             before, decided = pending.pop()
-            model = StateChanges(channel_mask=mask & (1 << channel))
+            model = StateChanges(channel_mask=mask & (1 << channel), regions=regions)
             model.run(chan_i, chan_q, detections, near=chip.DECISION_SAMPLES, before=before,
                       band=FREE_ORDER_SAMPLES, drain=True)
             runs += 1
@@ -348,7 +499,7 @@ def orders(chan_i, chan_q, detections, mask):
     return sorted(pairs), free
 
 
-def start_lines(name, words, settings, bins, lanes, starts=CAPTURE_STARTS):
+def start_lines(name, words, settings, bins, lanes, starts=CAPTURE_STARTS, breaks=()):
     """Results for every capture start, each block under its count of zero words."""
     lines = [GENERATED,
              f"// case    {name}",
@@ -360,17 +511,39 @@ def start_lines(name, words, settings, bins, lanes, starts=CAPTURE_STARTS):
              "// detection: channel bin tag peak mean, then 1 where its order against a window is free"]
     settings = chip.Settings(**{**settings.__dict__, "lanes": lanes[0]})
     with ProcessPoolExecutor(max_workers=JOBS) as pool:
-        for block in pool.map(start_block, starts, repeat(words), repeat(settings), chunksize=8):
+        for block in pool.map(start_block, starts, repeat(words), repeat(settings), repeat(breaks),
+                              chunksize=8):
             lines += block
     lines.append("end")
     return lines
 
 
-def start_block(start, words, settings):
-    tail = np.zeros(QUIET_TAIL_WORDS, dtype=np.int64)
-    played = np.concatenate([np.zeros(start, dtype=np.int64), words, tail])
-    result = chip.run(played, settings)
-    pairs, free = orders(result.chan_i, result.chan_q, result.detections, settings.channel_mask)
+def break_run(words, settings, start, breaks):
+    """The chain at one capture start with breaks. A window whose outcome
+    depends on when the chip decides it against a break cannot be judged
+    exactly, so a case must have none. The bench holds adc_clk at a break, so
+    the window that ends before it is decided before any detection that
+    arrives after it, and a detection that arrives within DECISION_SAMPLES of
+    such a window must not be due: the last sample before a break may not lie
+    two to four samples before the end of a dwell."""
+    result = chip.run(consumed(words, start, breaks), settings, breaks=break_words(breaks))
+    if result.timing:
+        raise RuntimeError(f"start {start}: windows {result.timing} depend on the timing of a break")
+    dwell = SYMBOL_SAMPLES * settings.dwell
+    for tag in result.break_tags:
+        if dwell - (tag - 1) % dwell in range(2, 5):
+            raise RuntimeError(f"start {start}: the break at tag {tag} comes just before the end of a dwell")
+    return result
+
+
+def start_block(start, words, settings, breaks=()):
+    regions = None
+    if breaks:
+        result = break_run(words, settings, start, breaks)
+        regions = Regions(result.break_tags)
+    else:
+        result = chip.run(consumed(words, start, ()), settings)
+    pairs, free = orders(result.chan_i, result.chan_q, result.detections, settings.channel_mask, regions)
     lines = [f"start {start}",
              f"counts {len(result.detections)} {result.ignored} {result.false_alarms} "
              f"{result.frames_done}",
@@ -384,19 +557,29 @@ def start_block(start, words, settings):
     return lines
 
 
-def start_files(name):
-    """Start files of a case: (suffix, starts)."""
+def start_files(name, start=None):
+    """Start files of a case: (suffix, starts). A case with breaks has the one
+    start that they are placed for."""
+    if start is not None:
+        return [("starts", (start,))]
     files = [("starts", CAPTURE_STARTS)]
     if name == SWEEP_CASE:
         files.append(("sweep", SWEEP_STARTS))
     return files
 
 
-def write_starts(name, words, settings, folder):
+def write_starts(name, words, settings, folder, start=None, breaks=()):
     for bins, lanes in VARIANTS:
-        for suffix, starts in start_files(name):
-            text = "\n".join(start_lines(name, words, settings, bins, lanes, starts)) + "\n"
+        for suffix, starts in start_files(name, start):
+            text = "\n".join(start_lines(name, words, settings, bins, lanes, starts, breaks)) + "\n"
             (folder / f"{name}.bins{bins}.{suffix}").write_text(text)
+
+
+def case_result(words, settings, start=None, breaks=()):
+    """Results of the expected file: the case from word 0, or at its start with its breaks."""
+    if breaks:
+        return break_run(words, settings, start, breaks)
+    return chip.run_samples(*chip.channelize(words), settings)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -508,17 +691,17 @@ def check_folder(folder):
     for path in stimuli:
         name = path.stem
         words, settings = read_stimulus(path)
-        chan_i, chan_q = chip.channelize(words)
+        start, breaks = read_breaks(path)
         for bins, lanes in VARIANTS:
             settings.lanes = lanes[0]
-            result = chip.run_samples(chan_i, chan_q, settings)
+            result = case_result(words, settings, start, breaks)
             wanted = "\n".join(expected_lines(name, result, bins, lanes)) + "\n"
             expected = path.with_name(f"{name}.bins{bins}.exp")
             same = expected.exists() and expected.read_text() == wanted
             differ += not same
             print(f"{expected.name:28} {'same' if same else 'DIFFERS'}")
-            for suffix, starts in start_files(name):
-                wanted = "\n".join(start_lines(name, words, settings, bins, lanes, starts)) + "\n"
+            for suffix, starts in start_files(name, start):
+                wanted = "\n".join(start_lines(name, words, settings, bins, lanes, starts, breaks)) + "\n"
                 expected = path.with_name(f"{name}.bins{bins}.{suffix}")
                 same = expected.exists() and expected.read_text() == wanted
                 differ += not same
@@ -552,8 +735,10 @@ def main(argv=None):
             if args.case and path.stem not in args.case:
                 continue
             words, settings = read_stimulus(path)
-            write_starts(path.stem, words, settings, args.out)
-            print(f"{path.stem:20} starts {CAPTURE_STARTS.start} to {CAPTURE_STARTS.stop - 1}")
+            start, breaks = read_breaks(path)
+            write_starts(path.stem, words, settings, args.out, start, breaks)
+            starts = start_files(path.stem, start)[0][1]
+            print(f"{path.stem:20} starts {starts[0]} to {starts[-1]}")
         return 0
 
     if not args.stimulus_only:
@@ -571,25 +756,29 @@ def main(argv=None):
         print(f"{case.name:20} {case.words:6} words  {case.words / ADC_RATE * 1e6:6.1f} us")
         if args.stimulus_only:
             continue
-        write_starts(case.name, words, case.settings, args.out)
-        chan_i, chan_q = chip.channelize(words)
+        write_starts(case.name, words, case.settings, args.out, case.start, case.breaks)
         for bins, lanes in VARIANTS:
             texts = []
             for value in lanes:
                 settings = chip.Settings(**{**case.settings.__dict__, "lanes": value})
-                result = chip.run_samples(chan_i, chan_q, settings)
+                result = case_result(words, settings, case.start, case.breaks)
                 texts.append(expected_lines(case.name, result, bins, lanes))
             if any(text != texts[0] for text in texts):
                 raise RuntimeError(f"{case.name}: LANES {lanes} give different results")
             (args.out / f"{case.name}.bins{bins}.exp").write_text("\n".join(texts[0]) + "\n")
-            misses = compare(case, result)
+            # frames are cut at a break by design, so those cases list the windows abandoned
+            misses = [] if case.breaks else compare(case, result)
             missed += bool(misses)
             state = "exact" if not misses else "MISS"
+            if case.breaks:
+                state = f"breaks at tags {', '.join(str(tag) for tag in result.break_tags)}"
             print(f"  {bins} bins: {len(result.detections)} detections, "
                   f"{len(result.records)} records, {result.ignored} ignored, "
                   f"{result.false_alarms} false alarms, {state}")
             for line in misses:
                 print(f"    {line}")
+            for channel, first, decided in result.broken:
+                print(f"    channel {channel}: window from {first} abandoned, decided at {decided}")
     if missed:
         print(f"FAIL: {missed} case runs do not decode the frames sent")
         return 1

@@ -21,13 +21,16 @@ module ring_host (
   always @(posedge rst_n)
     ring.release_edge = ring.edges;
 
-  // Sampling and driving in one process, so that the edge count is never raced
+  // Sampling and driving in one process, so that the edge count is never
+  // raced. A test that waits on ring_stepped sees the state after the step.
   always @(posedge ring_clk) begin
     logic value;
     value = ring.edge_step(rst_n, chip_out, ring_return, $realtime);
     if (ring_noise)
       value = 1'($urandom_range(1));
     ring_in <= #(drive_delay_ns) value;
+    ring_step_ps = now_ps();
+    -> ring_stepped;
   end
 
 endmodule

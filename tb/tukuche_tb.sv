@@ -92,37 +92,43 @@ module tukuche_tb;
   logic [31:0] hyp_base = 32'h0;
   longint      capture_edge = 0;
   longint      stop_edge = 0;
+  longint      capture_fillers = 0;
+  longint      stop_fillers = 0;
   bit          hyp_exact = 0;
   bit          fresh_reset = 0;
-  int          start_lag_bits = 0;
+  int          start_words = -1;
   string  test_name;
   int     seed;
   real    adc_ppm;
   real    watchdog_us;
   real    run_start;
 
+  string  first_test;
+
   initial begin
+    string names [$];
     if (!$value$plusargs("test=%s", test_name))
       test_name = "ring";
+    test_names(test_name, names);
+    first_test = names[0];
     if (!$value$plusargs("seed=%d", seed))
-      seed = (test_name == "search_reset") ? 2 : (test_name == "capture_reset") ? 3 : 1;
+      seed = (first_test == "search_reset") ? 2 : (first_test == "capture_reset") ? 3 : 1;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 8.333;
 
-    // Each bit of lag delays the playback after CAPTURE_EN by one ring bit,
-    // four zero words more before word 0. Up to two keep the capture start
-    // within the model's 0 to 39 words.
-    void'($value$plusargs("start_lag_bits=%d", start_lag_bits));
+    // Zero words that the capture takes before word 0 of a playback from
+    // rst_n, one of the model's starts
+    void'($value$plusargs("start=%d", start_words));
 
     // The R1 runs move adc_clk 0.5% against core_clk / 3, and the capture
     // reset sweep lets the clock phases drift, unless a plusarg says otherwise
     if (!$value$plusargs("adc_ppm=%f", adc_ppm))
-      adc_ppm = (test_name == "offsets") ? 5000.0 : (test_name == "zero_psdu") ? -5000.0 :
-                (test_name == "capture_reset") ? 1000.0 : 0.0;
+      adc_ppm = (first_test == "offsets") ? 5000.0 : (first_test == "zero_psdu") ? -5000.0 :
+                (first_test == "capture_reset") ? 1000.0 : 0.0;
     void'($urandom(seed));
     adc_period_ns = 25.0 / (1.0 + adc_ppm * 1.0e-6);
     host.drive_delay_ns = 5.0 + $urandom_range(30);
-    if (test_name == "test_mode") begin
+    if (first_test == "test_mode") begin
       test_mode = 1'b1;
       test_mode_run = 1;
       ring_period_ns = core_period_ns;
@@ -134,36 +140,57 @@ module tukuche_tb;
   // Clocks, unrelated phases
   // ==========================================================================
 
+  // Delay to a time in ns, rounded to whole ps here so that both
+  // simulators round it alike
+  function automatic longint delay_ps(input real target);
+    return longint'((target - $realtime) * 1000.0);
+  endfunction
+
   initial begin
-    real next;
+    real    next;
+    longint delay;
     #0;
     next = $urandom_range(8000) / 1000.0;
     forever begin
-      #(next - $realtime);
+      delay = delay_ps(next);
+      if (test_mode)
+        ring_rise_ps = now_ps() + delay;
+      #(delay / 1000.0);
       core_clk = 1'b1;
       next += core_period_ns / 2.0;
-      #(next - $realtime);
+      #(delay_ps(next) / 1000.0);
       core_clk = 1'b0;
       next += core_period_ns / 2.0;
     end
   end
 
+  // adc_clk is held low after the edge adc_stop_edge until adc_restart
+  // moves that edge on, and then rises half a period later
   initial begin
     real next;
     #0;
     next = $urandom_range(25000) / 1000.0;
     forever begin
-      #(next - $realtime);
+      #(delay_ps(next) / 1000.0);
       adc_clk = 1'b1;
       next += adc_period_ns / 2.0;
-      #(next - $realtime);
+      #(delay_ps(next) / 1000.0);
       adc_clk = 1'b0;
       next += adc_period_ns / 2.0;
+      if (adc_stop_edge >= 0 && adc_edges >= adc_stop_edge) begin
+        adc_stopped = 1;
+        -> adc_halted;
+        while (adc_stop_edge >= 0 && adc_edges >= adc_stop_edge)
+          @(adc_restart);
+        adc_stopped = 0;
+        next = $realtime + adc_period_ns / 2.0;
+      end
     end
   end
 
   initial begin
-    real next;
+    real    next;
+    longint delay;
     #0;
     next = $urandom_range(100000) / 1000.0;
     // in test mode the chip's ring flops run on core_clk, and so does the host
@@ -172,10 +199,12 @@ module tukuche_tb;
       ring_clk = core_clk;
     end
     forever begin
-      #(next - $realtime);
+      delay = delay_ps(next);
+      ring_rise_ps = now_ps() + delay;
+      #(delay / 1000.0);
       ring_clk = 1'b1;
       next += ring_period_ns / 2.0;
-      #(next - $realtime);
+      #(delay_ps(next) / 1000.0);
       ring_clk = 1'b0;
       next += ring_period_ns / 2.0;
     end
@@ -259,9 +288,25 @@ module tukuche_tb;
     return ring.post(frame, min_idle, expect_taken, (earliest < 0) ? ring.first_edge_after_reset() : earliest);
   endfunction
 
+  // The host's flags are read after its step at each edge, so a test that
+  // waits here goes on at the same edge in every simulator
   task automatic wait_done(input int id);
     while (!ring.txns[id].done)
-      @(posedge ring_clk);
+      @(ring_stepped);
+  endtask
+
+  task automatic wait_forwarded(input int id);
+    while (!ring.txns[id].forward_seen && !ring.txns[id].done)
+      @(ring_stepped);
+  endtask
+
+  // The first rising edge of ring_clk after this instant, once the host has stepped
+  task automatic ring_edge();
+    longint start;
+    start = now_ps();
+    do
+      @(ring_stepped);
+    while (now_ps() == start);
   endtask
 
   task automatic ring_access(input int hop, input bit write, input logic [7:0] address,
@@ -376,7 +421,7 @@ module tukuche_tb;
   task automatic chip_reset(input real low_ns = RESET_LOW_NS);
     real lead;
     lead = 10.0 + $urandom_range(80);
-    @(posedge ring_clk);
+    ring_edge();
     if (test_mode)
       #(1.0);
     else
@@ -388,7 +433,7 @@ module tukuche_tb;
     #(low_ns);
     rst_n = 1'b1;
     fresh_reset = 1;
-    @(posedge ring_clk);
+    ring_edge();
     rx_cut_allowed = 0;
   endtask
 
@@ -401,7 +446,7 @@ module tukuche_tb;
     #0.001;
     rst_n = 1'b0;
     #(RESET_LOW_NS);
-    @(posedge ring_clk);
+    ring_edge();
     #(test_mode ? 1.0 : ring_period_ns - 10.0 - $urandom_range(80));
     rst_n = 1'b1;
     #(1000.0 + $urandom_range(1000));
@@ -431,12 +476,85 @@ module tukuche_tb;
     return {16'h0, mask[7:0], 4'h0, output_enable, 3'b111};
   endfunction
 
-  // Settings of a case, the units on with CAPTURE_EN last, and the stimulus
-  // started as soon as CAPTURE_EN has been written
+  // adc_clk held low from its next falling edge, and started again
+  task automatic adc_hold();
+    adc_stop_edge = adc_edges;
+    while (!adc_stopped)
+      @(adc_halted);
+  endtask
+
+  // adc_clk started again, to be held after count more edges if count > 0
+  task automatic adc_run(input int count = 0);
+    adc_stop_edge = (count > 0) ? adc_edges + count : -1;
+    adc_stopped = 0;
+    -> adc_restart;
+  endtask
+
+  task automatic adc_wait_stopped();
+    while (!adc_stopped)
+      @(adc_halted);
+  endtask
+
+  // Breaks in the capture at known words. A break is planned once its
+  // playback has started. adc_clk stops once words words of the capture have
+  // been taken and its registers hold no later word of the case, and the
+  // capture FIFO drains to its last words while the ring access runs, so no
+  // channelizer frame is in flight. skip words of the case are never played,
+  // as if they had come during the break. A CAPTURE reset needs words to be a
+  // multiple of 8, so that the FIFO is empty. The two words in the capture
+  // registers when the clock stops and the two edges after it, which release
+  // the write side, are lost, and fillers are played there.
+  task automatic plan_capture_reset(input longint words);
+    check(words % 8 == 0 && words > adc_consumed,
+          $sformatf("CAPTURE reset planned after %0d words, %0d taken", words, adc_consumed));
+    adc_halts.push_back('{words: words, tail: 2});
+  endtask
+
+  // A CAPTURE_EN pause keeps the two words in the capture registers, which
+  // are written after CAPTURE_EN falls. The capture then takes no word until
+  // CAPTURE_EN is set again, and the FIFO keeps the words short of a
+  // channelizer frame.
+  task automatic plan_capture_pause(input longint words);
+    check(words > adc_consumed, $sformatf("capture pause planned after %0d words, %0d taken", words, adc_consumed));
+    adc_halts.push_back('{words: words, tail: 0});
+  endtask
+
+  task automatic held_capture_reset(input int skip);
+    int id;
+    adc_wait_stopped();
+    id = post(ring_frame(0, 1, REG_RESET, 32'h0000_0001, 2'b00));
+    wait_forwarded(id);
+    adc_fillers = 2;
+    adc_position += skip;
+    adc_run();
+    wait_done(id);
+    check(ring.txns[id].returned_frame[17:16] == 2'b01, "ring: RESET write status");
+  endtask
+
+  task automatic held_capture_pause(input int skip);
+    adc_wait_stopped();
+    reg_write(REG_CTRL, ctrl_mirror & ~(32'h1 << CTRL_CAPTURE));
+    adc_fillers = 4;
+    adc_run(4);
+    adc_wait_stopped();
+    reg_write(REG_CTRL, ctrl_mirror);
+    adc_fillers = 0;
+    adc_position += skip;
+    adc_run();
+  endtask
+
+  // Settings of a case and the units on with CAPTURE_EN last. adc_clk is held
+  // low while CTRL is written, so the capture takes its first word at the
+  // first edge after the clock starts again, and word 0 of the case comes
+  // start_words zero words later.
   task automatic start_case(input CaseData data, input bit output_enable = 1, input bit clear_records = 1,
                             input bit play = 1);
     int id;
     int base_id;
+    if (play && start_words < 0) begin
+      fail("a playback needs +start=N, the count of zero words before word 0");
+      start_words = 0;
+    end
     write_batch('{REG_SEARCH_CFG, REG_DETECT_CFG},
                 '{{25'h0, 3'(data.shift), 2'b00, 2'(data.dwell - 1)}, {16'(data.floor_value), 8'h00, 8'(data.ratio)}});
     if (clear_records)
@@ -447,18 +565,20 @@ module tukuche_tb;
     tags_from_reset = fresh_reset;
     sweep_start = !fresh_reset && data.sweeps.size() > 0;
     if (fresh_reset)
-      origin_starts.delete();
+      origin_starts = '{start_words};
     fresh_reset = 0;
+    adc_hold();
     id = post(ring_frame(0, 1, REG_CTRL, ctrl_mirror & ~32'h1, 2'b00));
     base_id = post(ring_frame(0, 0, REG_HYP_COUNT, 32'h0, 2'b00));
     id = post(ring_frame(0, 1, REG_CTRL, ctrl_mirror, 2'b00));
-    while (!ring.txns[id].forward_seen && !ring.txns[id].done)
-      @(posedge ring_clk);
-    repeat (start_lag_bits)
-      @(posedge ring_clk);
-    adc_playing = play;
-    capture_edge = adc_edges;
+    wait_forwarded(id);
+    if (play)
+      adc_start_edge = adc_edges + 1 + start_words;
+    adc_consumed = 0;
+    capture_edge = adc_edges + 1;
+    capture_fillers = adc_filler_edges;
     hyp_exact = 1;
+    adc_run();
     wait_done(id);
     hyp_base = ring.txns[base_id].returned_frame[49:18];
   endtask
@@ -499,6 +619,7 @@ module tukuche_tb;
     id = post(ring_frame(0, 1, REG_CTRL, ctrl, 2'b00), 64, 1, start_edge);
     adc_start_edge = word0;
     capture_edge = word0;
+    capture_fillers = adc_filler_edges;
     hyp_exact = 1;
     wait_done(id);
     hyp_base = ring.txns[base_id].returned_frame[49:18];
@@ -519,31 +640,34 @@ module tukuche_tb;
       #(1000.0);
     #(tail_us * 1000.0);
     id = post(ring_frame(0, 1, REG_CTRL, ctrl_mirror & ~(32'h1 << CTRL_SEARCH), 2'b00));
-    while (!ring.txns[id].forward_seen && !ring.txns[id].done)
-      @(posedge ring_clk);
+    wait_forwarded(id);
     stop_edge = adc_edges;
+    stop_fillers = adc_filler_edges;
     wait_done(id);
     #(10_000.0);
   endtask
 
   // Every channel sample of an enabled channel makes BINS hypotheses. The
-  // count runs from CAPTURE_EN to the end of SEARCH_EN, each known to within
-  // the eight bit times in which the chip executes a write. Without a reset
+  // count runs from the capture start to the end of SEARCH_EN, which is known
+  // to within the eight bit times in which the chip executes a write, and
+  // leaves out the fillers that the capture lost at breaks. Without a reset
   // just before, the search starts at the next symbol boundary, up to 63
   // samples later.
   task automatic check_hypotheses(input CaseData data);
     logic [31:0] value;
+    longint      words;
     real         expected;
     real         slack;
     real         late;
     if (!hyp_exact)
       return;
     reg_read(REG_HYP_COUNT, value);
-    expected = $countones(data.mask[7:0]) * bin_count * (stop_edge - capture_edge) / 10.0;
+    words = stop_edge - capture_edge - (stop_fillers - capture_fillers);
+    expected = $countones(data.mask[7:0]) * bin_count * words / 10.0;
     slack = $countones(data.mask[7:0]) * bin_count * 6.0;
     late = tags_from_reset ? 0.0 : $countones(data.mask[7:0]) * bin_count * 63.0;
     $display("HYPOTHESES %s: %0d counted, %0.0f expected from %0d ADC words", data.name, value - hyp_base,
-             expected, stop_edge - capture_edge);
+             expected, words);
     check(value - hyp_base >= expected - slack - late && value - hyp_base <= expected + slack,
           $sformatf("%s: HYP_COUNT grew by %0d, expected %0.0f", data.name, value - hyp_base, expected));
   endtask
@@ -797,9 +921,9 @@ module tukuche_tb;
       mask_id = post(ring_frame(0, 1, REG_IRQ_MASK, 32'h0000_007F, 2'b00));
       id = post(ring_frame(0, 1, address, data, 2'b00));
       while (!ring.txns[id].started)
-        @(posedge ring_clk);
+        @(ring_stepped);
       repeat (64 + k - 1)
-        @(posedge ring_clk);
+        ring_edge();
       #($urandom_range(99) + 0.5);
       reset_pulse();
       mask_settled = 1;
@@ -814,10 +938,10 @@ module tukuche_tb;
     rx_cut_allowed = 1;
     adc_playing = 0;
     #(RESET_LOW_NS);
-    @(posedge ring_clk);
+    ring_edge();
     #(ring_period_ns - 10.0 - $urandom_range(80));
     rst_n = 1'b1;
-    @(posedge ring_clk);
+    ring_edge();
     rx_cut_allowed = 0;
   endtask
 
@@ -992,11 +1116,17 @@ module tukuche_tb;
     end
   endtask
 
-  // CAPTURE soft resets in mid-traffic at spread phases and fill levels. The
-  // workload's records are held leniently, since the words that a reset
-  // discards are not seen at the ports. The frame that follows the resets on
-  // a quiet input is matched exactly against the sweep of its case, since
-  // the count of quiet words lost is not seen either.
+  // CAPTURE soft resets in mid-traffic, then on a quiet input at spread
+  // phases and fill levels. The workload's resets come at fixed words on held
+  // adc_clk, each leaving out 16 words of the case, so that the records follow
+  // from the words alone and the run is the same in every simulator. They
+  // are held leniently: frames may be cut or lost at a reset, but no frame
+  // may end whole with bytes that were not sent. The frame that follows the
+  // resets on the quiet input is matched exactly against the sweep of its
+  // case, since the count of quiet words lost there is not seen at the ports.
+  localparam longint RESET_WORDS [3] = '{9120, 11200, 13600};
+  localparam int     RESET_SKIP = 16;
+
   task automatic test_capture_reset();
     CaseData     single;
     logic [31:0] status;
@@ -1006,14 +1136,15 @@ module tukuche_tb;
     single = load(SWEEP_CASE, 1);
     chip_reset();
     start_case(case_data);
-    #(20_000.0);
-    for (int k = 0; k < 3; k++) begin
-      id = post(ring_frame(0, 1, REG_RESET, 32'h0000_0001, 2'b00), 64 + $urandom_range(15));
-      wait_done(id);
+    foreach (RESET_WORDS[k])
+      plan_capture_reset(RESET_WORDS[k]);
+    foreach (RESET_WORDS[k]) begin
+      held_capture_reset(RESET_SKIP);
+      reg_expect(REG_RESET, 32'h0);
       status_read(status);
       check(status[ST_CAPTURE_OVERFLOW] == 0, $sformatf("capture overflow after CAPTURE reset %0d", k));
-      #(15_000.0 + $urandom_range(15_000));
     end
+    check(adc_halts.size() == 0 && !adc_stopped, "capture resets left planned or adc_clk held");
     wait_case_end();
     check_records(case_data, 1);
     reg_expect(REG_COUNT_CAPTURE, 32'h0);
@@ -1116,10 +1247,11 @@ module tukuche_tb;
       ends = 0;
       for (int channel = 0; channel < 8; channel++)
         foreach (rx_records[channel][k])
-          ends += (record_kind(rx_records[channel][k]) == TYPE_END);
+          ends += (record_kind(rx_records[channel][k]) == TYPE_END && rx_records[channel][k].bytes[15:8] == 8'h01);
       reg_read(REG_COUNT_FRAME, count_frame);
       check(count_frame[31:16] == ends && status[ST_FRAME_DONE] == (ends != 0),
-            $sformatf("FRAMES %0d and STATUS %02h with %0d END records queued", count_frame[31:16], status[7:0], ends));
+            $sformatf("FRAMES %0d and STATUS %02h with %0d END 01 records queued", count_frame[31:16], status[7:0],
+                      ends));
     end
 
     // RC counters
@@ -1363,8 +1495,29 @@ module tukuche_tb;
                     out_clock_checks[1]));
   endtask
 
+  // +test names one test, or several separated by commas that run in turn
+  function automatic void test_names(input string text, output string names [$]);
+    int first;
+    names.delete();
+    first = 0;
+    for (int k = 0; k <= text.len(); k++)
+      if (k == text.len() || text[k] == ",") begin
+        names.push_back(text.substr(first, k - 1));
+        first = k + 1;
+      end
+  endfunction
+
   task automatic run_test();
-    case (test_name)
+    string names [$];
+    test_names(test_name, names);
+    foreach (names[k]) begin
+      step($sformatf("test %s", names[k]));
+      run_one(names[k]);
+    end
+  endtask
+
+  task automatic run_one(input string name);
+    case (name)
       "ring": begin
         test_ring();
       end
@@ -1408,7 +1561,7 @@ module tukuche_tb;
         test_test_mode();
       end
       default:
-        fail($sformatf("no test named %s", test_name));
+        fail($sformatf("no test named %s", name));
     endcase
   endtask
 

@@ -103,16 +103,16 @@ package tukuche_tb_pkg;
     $display("NOTE %0.3f ns: %s", $realtime, text);
   endfunction
 
-  // The playback began at the first channel sample after rst_n, so DETECT
-  // tags lead the model's by the few samples that passed before CAPTURE_EN
+  // The playback began with the first channel sample after rst_n, so the
+  // chip's tags are the model's at the run's capture start
   bit tags_from_reset = 0;
 
   // The playback followed a loss of quiet words of unknown count, so its
   // start is one of the sweep's, with tags up to a multiple of 64 apart
   bit sweep_start = 0;
 
-  // Capture starts that the latest playback from rst_n agreed with; a
-  // playback a whole tag cycle later must agree with one of them
+  // Capture start of the latest playback from rst_n, at which a playback a
+  // whole tag cycle later is judged too
   int origin_starts [$];
 
   // Port checks start once the first reset has been applied, since the
@@ -140,24 +140,58 @@ package tukuche_tb_pkg;
   longint      adc_first_edge = -1;
   bit          adc_garbage = 1;
 
+  // Words that the capture will take, counted from the playback's capture
+  // start, and the words of lost edges (fillers) that it will not
+  longint      adc_consumed = 0;
+  int          adc_fillers = 0;
+  longint      adc_filler_edges = 0;
+
+  // The clock generator holds adc_clk low after the edge adc_stop_edge. A
+  // planned halt stops it once words words have been taken, after tail more
+  // edges that play fillers.
+  typedef struct {
+    longint words;
+    int     tail;
+  } adc_halt_t;
+
+  longint      adc_stop_edge = -1;
+  bit          adc_stopped = 0;
+  adc_halt_t   adc_halts [$];
+  event        adc_halted;
+  event        adc_restart;
+
   // One word for each rising edge of the ADC clock, the playback started at
   // once or at the edge adc_start_edge
   function automatic logic [19:0] adc_next_word();
+    logic [19:0] word;
     adc_edges++;
     if (!adc_playing && adc_start_edge >= 0 && adc_start_edge == adc_edges) begin
       adc_playing = 1;
       adc_start_edge = -1;
     end
+    if (adc_fillers > 0) begin
+      adc_fillers--;
+      adc_filler_edges++;
+      return 20'h00000;
+    end
+    word = 20'h00000;
     if (adc_playing) begin
       if (adc_position == 0)
         adc_first_edge = adc_edges;
       if (adc_position < adc_words.size()) begin
         adc_position++;
-        return adc_words[adc_position - 1];
+        word = adc_words[adc_position - 1];
       end
-      adc_playing = 0;
+      else
+        adc_playing = 0;
     end
-    return 20'h00000;
+    adc_consumed++;
+    if (adc_halts.size() > 0 && adc_consumed == adc_halts[0].words) begin
+      adc_fillers = adc_halts[0].tail;
+      adc_stop_edge = adc_edges + adc_halts[0].tail;
+      void'(adc_halts.pop_front());
+    end
+    return word;
   endfunction
 
   // ==========================================================================
@@ -272,6 +306,19 @@ package tukuche_tb_pkg;
     bit first;
     int id;
   } slot_t;
+
+  // Time in ps, for comparisons of one instant
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // The ring host steps once for every rising edge of ring_clk and then
+  // triggers ring_stepped. The clock generator gives the time of the next
+  // rising edge, so a frame posted at the instant of an edge is placed as if
+  // the host had already stepped, whichever of the two ran first.
+  event        ring_stepped;
+  longint      ring_rise_ps = -1;
+  longint      ring_step_ps = -1;
 
   class RingHost;
     txn_t        txns [$];
@@ -446,6 +493,8 @@ package tukuche_tb_pkg;
       int     id;
       int     trailing;
       int     filler;
+      int     lead;
+      bit     step_due;
       longint start_pop;
 
       txn = '{default: 0};
@@ -455,13 +504,17 @@ package tukuche_tb_pkg;
       id = txns.size() - 1;
       pending.push_back(id);
 
+      // The host steps at this instant and has not yet: it takes the first
+      // slot now, or counts one idle bit if there is none
+      step_due = ring_rise_ps == now_ps() && ring_step_ps != now_ps();
       trailing = 0;
-      if (slots.size() == 0)
-        trailing = idle_run;
-      else
-        for (int k = slots.size() - 1; k >= 0 && !slots[k].framed; k--)
-          trailing++;
-      filler = (min_idle > trailing) ? min_idle - trailing : 0;
+      for (int k = slots.size() - 1; k >= 0 && !slots[k].framed; k--)
+        trailing++;
+      if (trailing == slots.size())
+        trailing += idle_run;
+      lead = (step_due && slots.size() == 0) ? 1 : 0;
+      filler = (min_idle > trailing + lead) ? min_idle - trailing - lead : 0;
+      filler += lead;
       start_pop = edges + slots.size() + filler + 1;
       if (start_pop < earliest)
         filler += int'(earliest - start_pop);
@@ -556,6 +609,16 @@ package tukuche_tb_pkg;
     record_t     records [8][$];
   endclass
 
+  // A break in the capture that a case plans: after words words of the
+  // capture, a CAPTURE reset or a CAPTURE_EN pause, skip words of the case
+  // left out, and for a reset timed against the END of a frame its channel
+  typedef struct {
+    longint words;
+    string  kind;
+    int     skip;
+    int     end_channel;
+  } break_t;
+
   class CaseData;
     string       name;
     string       about;
@@ -576,6 +639,8 @@ package tukuche_tb_pkg;
     record_t     records [8][$];
     StartData    starts [$];
     StartData    sweeps [$];
+    int          start = -1;
+    break_t      breaks [$];
   endclass
 
   function automatic int parse_hex(string text);
@@ -755,6 +820,22 @@ package tukuche_tb_pkg;
           data.ratio = parse_hex(value);
         else if (key == "mask")
           data.mask = parse_hex(value);
+        else if (key == "start")
+          data.start = value.atoi();
+        else if (key == "break") begin
+          break_t planned;
+          int fields;
+          planned = '{words: 0, kind: "", skip: 0, end_channel: -1};
+          // one simulator's $sscanf gives -1 when the line ends before its format
+          fields = $sscanf(line, "// break %d %s %d", planned.words, planned.kind, planned.skip);
+          if (fields == 3 && word_count(line) == 7)
+            fields = $sscanf(line, "// break %d %s %d end %d", planned.words, planned.kind, planned.skip,
+                             planned.end_channel) + 1;
+          if (fields != word_count(line) - 2 || !(planned.kind == "reset" || planned.kind == "pause"))
+            fail($sformatf("case %s: unreadable break line '%s'", name, line));
+          else
+            data.breaks.push_back(planned);
+        end
         continue;
       end
       if ($sscanf(line, "%h", word) == 1)
@@ -823,14 +904,18 @@ package tukuche_tb_pkg;
     logic [7:0] data [128];
     bit      ended;
     bit      damaged;
+    bit      headless;
   } frame_t;
 
   class Scoreboard;
 
     // Frames of a record stream; a DETECT during the PHR or PSDU is a fault
-    // unless resets or drops may have cut the frame
+    // unless resets or drops may have cut the frame. END 00 closes a frame
+    // abandoned before its last byte where abandons allows it, and right
+    // after a DETECT, where headless allows it, a frame abandoned in its PHR.
     function void frames_of(input record_t records [$], input string label, input bit lenient,
-                            input bit drops, output frame_t frames [$], output int loose_detects);
+                            input bit drops, input bit abandons, input bit headless, output frame_t frames [$],
+                            output int loose_detects);
       frame_t  frame;
       int      state;
       int      detects;
@@ -887,8 +972,16 @@ package tukuche_tb_pkg;
             end
           end
           TYPE_END: begin
-            // END 00 closes a frame that was abandoned before its last byte
-            if (state != 2) begin
+            if (state == 1 && headless && record.bytes[15:8] == 8'h00) begin
+              frame = '{default: 0};
+              frame.detect = last_detect;
+              frame.detects = detects;
+              frame.damaged = 1;
+              frame.headless = 1;
+              frames.push_back(frame);
+              detects = 0;
+            end
+            else if (state != 2) begin
               if (!drops)
                 fail($sformatf("%s: END %s outside a frame", label, record_text(record)));
             end
@@ -897,7 +990,7 @@ package tukuche_tb_pkg;
                 if (frame.data_count != (frame.phr & 8'h7F) && !drops)
                   fail($sformatf("%s: END after %0d of %0d bytes", label, frame.data_count, frame.phr & 8'h7F));
               end
-              else if (record.bytes[15:8] != 8'h00 || !lenient || frame.data_count >= (frame.phr & 8'h7F))
+              else if (record.bytes[15:8] != 8'h00 || !abandons || frame.data_count >= (frame.phr & 8'h7F))
                 fail($sformatf("%s: END %s after %0d of %0d bytes", label, record_text(record), frame.data_count,
                                frame.phr & 8'h7F));
               frame.ended = (record.bytes[15:8] == 8'h01);
@@ -919,7 +1012,7 @@ package tukuche_tb_pkg;
     endfunction
 
     function bit same_frame(frame_t a, frame_t b);
-      if (a.phr != b.phr || a.data_count != b.data_count || a.ended != b.ended)
+      if (a.phr != b.phr || a.data_count != b.data_count || a.ended != b.ended || a.headless != b.headless)
         return 0;
       for (int k = 0; k < a.data_count; k++)
         if (a.data[k] != b.data[k])
@@ -929,6 +1022,8 @@ package tukuche_tb_pkg;
 
     function string frame_string(frame_t frame);
       string text;
+      if (frame.headless)
+        return "no PHR, END 00";
       text = $sformatf("PHR %02h PSDU", frame.phr);
       for (int k = 0; k < frame.data_count; k++)
         text = {text, $sformatf(" %02h", frame.data[k])};
@@ -1154,6 +1249,7 @@ package tukuche_tb_pkg;
       int    best;
       int    best_shift;
       int    best_faults;
+      int    judged;
       string kind;
 
       start_blocks = sweep ? data.sweeps : data.starts;
@@ -1168,10 +1264,12 @@ package tukuche_tb_pkg;
       best = 0;
       best_shift = 0;
       best_faults = 1 << 30;
+      judged = 0;
       foreach (start_blocks[s]) begin
         int shifts [$];
         if (allowed.size() > 0 && !holds(allowed, start_blocks[s].start))
           continue;
+        judged++;
         block_shifts(start_blocks[s], sweep, shifts);
         foreach (shifts[h]) begin
           int    count;
@@ -1209,10 +1307,16 @@ package tukuche_tb_pkg;
         return;
       end
 
-      fail($sformatf("%s: no %s of %0d to %0d words%s gives the records received", data.name,
-                     kind, start_blocks[0].start,
-                     start_blocks[start_blocks.size() - 1].start,
-                     (allowed.size() > 0) ? $sformatf(" (%0d allowed by the earlier playback)", allowed.size()) : ""));
+      if (judged == 0) begin
+        fail($sformatf("%s: the model has no results at a %s of %0d words", data.name, kind, allowed[0]));
+        return;
+      end
+      if (allowed.size() > 0)
+        fail($sformatf("%s: the records received differ from the model at a %s of %0d words", data.name, kind,
+                       allowed[0]));
+      else
+        fail($sformatf("%s: no %s of %0d to %0d words gives the records received", data.name,
+                       kind, start_blocks[0].start, start_blocks[start_blocks.size() - 1].start));
       for (int channel = 0; channel < 8; channel++) begin
         string faults [$];
         int    channel_turns;
@@ -1305,9 +1409,16 @@ package tukuche_tb_pkg;
       start_shifts.delete();
       start_turns.delete();
       for (int channel = 0; channel < 8; channel++) begin
+        bit abandoned;
+        // END 00 is judged exactly where the model abandons a frame too
+        abandoned = 0;
+        foreach (data.records[channel][k])
+          if (record_kind(data.records[channel][k]) == TYPE_END && data.records[channel][k].bytes[15:8] == 8'h00)
+            abandoned = 1;
         label = $sformatf("%s channel %0d", data.name, channel);
-        frames_of(data.records[channel], {label, " model"}, 0, 0, expected_frames, loose_expected);
-        frames_of(rx_records[channel], label, lenient, drops, received_frames, loose_received);
+        frames_of(data.records[channel], {label, " model"}, 0, 0, 1, 1, expected_frames, loose_expected);
+        frames_of(rx_records[channel], label, lenient, drops, lenient || abandoned, abandoned, received_frames,
+                  loose_received);
         frames_expected += expected_frames.size();
         foreach (rx_records[channel][k])
           if (record_kind(rx_records[channel][k]) == TYPE_DETECT)
@@ -1332,13 +1443,16 @@ package tukuche_tb_pkg;
         else begin
           next = 0;
           foreach (received_frames[k]) begin
+            int found;
             if (received_frames[k].damaged)
               continue;
-            while (next < expected_frames.size() && !same_frame(received_frames[k], expected_frames[next]))
-              next++;
-            if (next >= expected_frames.size())
+            found = next;
+            while (found < expected_frames.size() && !same_frame(received_frames[k], expected_frames[found]))
+              found++;
+            if (found >= expected_frames.size())
               fail($sformatf("%s: frame %s decoded, not in the model", label, frame_string(received_frames[k])));
             else begin
+              next = found;
               frames_matched++;
               next++;
             end
@@ -1377,17 +1491,19 @@ package tukuche_tb_pkg;
       $display("MODEL    %s: detections %0d ignored %0d false_alarms %0d frames %0d",
                data.name, data.detections, data.ignored, data.false_alarms, data.frames_done);
 
+      // FRAMES counts only the END records with payload 01
       ends = 0;
       for (int channel = 0; channel < 8; channel++)
         foreach (rx_records[channel][k])
-          if (record_kind(rx_records[channel][k]) == TYPE_END)
+          if (record_kind(rx_records[channel][k]) == TYPE_END && rx_records[channel][k].bytes[15:8] == 8'h01)
             ends++;
 
       check(count_drop == 32'h0, $sformatf("%s: COUNT_DROP %08h, overflow or drop", data.name, count_drop));
       check(count_capture == 32'h0, $sformatf("%s: COUNT_CAPTURE %08h", data.name, count_capture));
       check(status[ST_TASK_OVERFLOW] == 0 && status[ST_CAPTURE_OVERFLOW] == 0 && status[ST_RECORD_DROP] == 0,
             $sformatf("%s: STATUS %02h shows an overflow or drop", data.name, status[7:0]));
-      check(count_frame[31:16] == ends, $sformatf("%s: FRAMES %0d, %0d END records", data.name, count_frame[31:16], ends));
+      check(count_frame[31:16] == ends, $sformatf("%s: FRAMES %0d, %0d END 01 records", data.name, count_frame[31:16],
+                                                  ends));
       if (exact_frames)
         check(count_frame[31:16] == data.frames_done,
               $sformatf("%s: FRAMES %0d, the model %0d", data.name, count_frame[31:16], data.frames_done));
