@@ -125,7 +125,9 @@ The findings are listed in the following table.
      - Every capture reset clears both FIFO sides in sequence (core side
        first, write side through its synchronizer, read side released last).
      - Chip bench: CAPTURE soft reset in mid-traffic swept over phases.
-     - passed: bench run capture_reset
+     - passed: bench runs resets and capture_reset on the patched RTL; on
+       the release RTL capture_reset fails on a garbled frame that ends
+       with END 0x01, which rows E1 to E3 cure (a listed miss of release 1.0)
    * - R11
      - medium
      - A partition of 1,650 x 760 um runs at 65 to 72% with the densest
@@ -207,15 +209,18 @@ The findings are listed in the following table.
    * - E1
      - high
      - Two capture breaks 50 to 72 tags apart. If the second break started a
-       region of its own, a context whose detection arrives late would decide
-       its windows across the first break after the second is marked, find
-       them outside every region and decode a garbled symbol.
+       region of its own, a window that holds the first region and is decided
+       only after the second break is marked would lie outside every region
+       and decode a garbled symbol.
      - A break within 512 tags of the last one extends the region up to seven
        tags after its own first tag and never moves the region's first tag.
        The region is cleared 512 tags after the last break.
-     - Chip bench run break_extend, two CAPTURE resets 50 to 72 tags apart
-       with a late detection across the first, against the model.
-     - open: bench run break_extend not yet run
+     - Chip bench run break_extend, two CAPTURE resets 60 tags apart with a
+       window across the first that waits for the second, against the model.
+       The search reports a peak in its dwell's last symbol, so a detection
+       late enough to decide its windows across the first break after the
+       second cannot be raised; the waiting window stands in for it.
+     - passed: bench run break_extend in Verilator and the simulator
    * - E2
      - high
      - CTRL.CAPTURE_EN cleared and set again in mid-traffic. The capture FIFO
@@ -227,8 +232,9 @@ The findings are listed in the following table.
        again.
      - Chip bench run break_pause, CAPTURE_EN cleared and set in mid-frame;
        derivation check, pauses that keep 0 to 7 old words.
-     - open: bench run break_pause not yet run; derivation check passed on the
-       ECO 1 working tree (pauses need up to 8 tags)
+     - passed: bench run break_pause (three pauses that keep five old words)
+       in Verilator and the simulator; derivation check (pauses need up to 8
+       tags)
    * - E3
      - high
      - A region shorter than 8 tags. A CAPTURE reset that enters the read
@@ -241,5 +247,6 @@ The findings are listed in the following table.
        phase of a CAPTURE reset and a CAPTURE_EN pause, seen to fail with
        ``--region 7``; chip bench runs break_states, break_extend and
        break_pause.
-     - passed: derivation check on the ECO 1 working tree, worst case 8 tags,
-       fails with a region of 7; bench runs open
+     - passed: derivation check, worst case 8 tags, fails with a region of
+       7; bench runs break_states, break_extend and break_pause, whose pause
+       case fails with a region one tag short (tests/cases/chip)
