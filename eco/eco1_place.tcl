@@ -497,9 +497,12 @@ proc register_new {} {
 }
 
 # Released cells stay locked through repair, which legalizes around what it
-# changes
+# changes.  The estimate from placement read up to 0.2 ns under the
+# extracted slew on the long new nets from the channelizer (2.68 ns against
+# the limit of 2.507 ns at sign-off), so repair keeps a margin and cuts new
+# wires at 400 um.
 lock_released
-repair_design
+repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 400
 unlock_released
 register_new
 lock_released
