@@ -375,9 +375,11 @@ unlock_released
 # ============================================================================
 
 # The new registers hang in groups of up to 8 on leaf buffers of their own,
-# each like the tree's leaves (sg13g2_buf_4) and driven by the nearest net of
-# the tree's last level above the leaves that has room under the fanout
-# limit of 8, so that they see the leaves' latency.
+# driven by the nearest net of the tree's last level above the leaves that
+# has room under the fanout limit of 8, so that they see the leaves'
+# latency.  The leaves are sg13g2_buf_8: with the tree's sg13g2_buf_4 one
+# leaf's spread group read 153.5 ps of clock-pin slew at the typical corner
+# in run eco-w2, against the limit of 150 ps.
 set parents {}
 foreach net [$block getNets] {
   if {![string match clknet_*core_clk* [$net getName]] || [string match clknet_leaf_* [$net getName]]} {
@@ -446,7 +448,7 @@ while {[llength $remaining] > 0} {
   lassign [lindex $parents $best] parent x y sinks
   lset parents $best 3 [expr {$sinks + 1}]
 
-  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkbuf_leaf_eco1_$group]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_leaf_eco1_$group]
   lappend added $leaf
   set is_new($leaf) 1
   $leaf setLocation {*}[outside_partition $cx $cy]
