@@ -255,8 +255,9 @@ endef
 ci-tools:
 	$(call ci_step,tools,$(MAKE) --no-print-directory flow-tools)
 
+# The partition's bench plays around it the patched chip of ECO 1
 ci-signoff-search:
-	$(call ci_step,signoff-search,signoff run signoff/search.toml --only $(CI_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff-ci/search)
+	$(call ci_step,signoff-search,$(MAKE) --no-print-directory eco_rtl eco_tb && signoff run signoff/search.toml --only $(CI_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff-ci/search)
 # The released chip's RTL is locked and its bench, coverage and mutants were
 # signed off at release 1.0 (make signoff-1.0 runs them again); CI holds its
 # sources to the lock and the design check, and runs the bench, coverage and

@@ -146,7 +146,7 @@ $(B_ECO)/final.gds: $(B_ECO)/gds.md5
 	   > $(B_ECO)/logs/12_fill_active.log 2>&1 || { tail -20 $(B_ECO)/logs/12_fill_active.log; exit 1; }
 
 .PHONY: eco_finish eco_gds eco
-eco: eco_synth eco_finish eco_gds
+eco: eco_tb eco_synth eco_finish eco_gds
 
 # The README's picture of the ECO: the routed chip with the added cells
 .PHONY: eco_picture
