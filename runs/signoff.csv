@@ -8,7 +8,7 @@ search,exceptions,6
 search,hold_slack_ns,0.074334
 search,max_delays_ns,8.333
 search,period_ns,8.333
-search,power_mw,23.337
+search,power_mw,22.9952
 search,setup_slack_ns,0.452064
 search,synth_cells,26156
 search,timed_endpoints,34227
@@ -27,3 +27,17 @@ tukuche,setup_slack_ns,0.505681
 tukuche,synth_cells,28037
 tukuche,timed_endpoints,22694
 tukuche,wire_length_um,1.7811e+06
+tukuche-eco1,bench_mhyp_per_s,256
+tukuche-eco1,cell_area_um2,597631
+tukuche-eco1,core_area_um2,3.9597e+06
+tukuche-eco1,die_area_um2,7.5735e+06
+tukuche-eco1,excepted_endpoints,430
+tukuche-eco1,exceptions,21
+tukuche-eco1,hold_slack_ns,0.024613
+tukuche-eco1,max_delays_ns,24.999
+tukuche-eco1,period_ns,8.333
+tukuche-eco1,power_mw,99.8119
+tukuche-eco1,setup_slack_ns,0.159543
+tukuche-eco1,synth_cells,28311
+tukuche-eco1,timed_endpoints,22784
+tukuche-eco1,wire_length_um,1.8522e+06
