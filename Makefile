@@ -230,6 +230,7 @@ include tools/equivalence.mk
 # result and time to $(BUILD)/ci/steps.txt.  The sign-off configurations name
 # build/, so CI runs there.
 CI_SIGNOFF ?= lock,design,bench,coverage,mutants
+CI_RELEASE_SIGNOFF = lock,design
 CI_STEPS    = tools signoff-search signoff-tukuche signoff-eco flow-search flow-tukuche early-search early-tukuche \
               floorplan equivalence
 CI_MAKE     = $(MAKE) --no-print-directory PARTITION_VIEWS=placed
@@ -263,7 +264,7 @@ ci-signoff-search:
 # sources to the lock and the design check, and runs the bench, coverage and
 # mutants on the chip of ECO 1
 ci-signoff-tukuche:
-	$(call ci_step,signoff-tukuche,signoff run signoff/tukuche.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff-ci/tukuche)
+	$(call ci_step,signoff-tukuche,signoff run signoff/tukuche.toml --only $(CI_RELEASE_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff-ci/tukuche)
 ci-signoff-eco:
 	$(call ci_step,signoff-eco,$(MAKE) --no-print-directory eco_rtl eco_tb && signoff run signoff/tukuche-eco1.toml --only $(CI_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff-ci/tukuche-eco1)
 
