@@ -329,7 +329,7 @@ SIGNOFF_LAYOUT = adc_views search_views search_gds search_finish tukuche_finish 
 corner_name = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typical,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
 corner_spef = $(CHIP_SIGNOFF)/parasitics/$(call corner_name,$(1)).spef
 FLAT_CHIP   = CHIP_NETLIST=$(CHIP_SIGNOFF)/layout/final.v
-PORT_CHIP   = CHIP_NETLIST=$(FINAL_CHIP).v CHIP_PARASITICS=$(CHIP_SIGNOFF)/parasitics
+PORT_CHIP   = CHIP_NETLIST=$(FINAL_CHIP).v CHIP_PARASITICS=$(CHIP_SIGNOFF)/parasitics CHIP_SCAN_CHAINS=$(CHIP_DIR)/scan_chains.txt
 
 # $(call signoff_step,step,command)
 define signoff_step
@@ -382,7 +382,7 @@ signoff:
 	$(call port_step,shift,slow)
 	$(call port_step,shift,typical)
 	$(call port_step,shift,fast)
-	$(call signoff_step,scan-shift,$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_CHIP).v --netlist $(FINAL_SEARCH).v --chains $(BUILD)/tukuche/scan_chains.txt --out $(BUILD)/scan_shift)
+	$(call signoff_step,scan-shift,$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_CHIP).v --netlist $(FINAL_SEARCH).v --chains $(CHIP_DIR)/scan_chains.txt --out $(BUILD)/scan_shift)
 	$(call signoff_step,startup,$(PYTHON) scripts/startup_sim.py --netlist $(FINAL_CHIP).v --netlist $(FINAL_SEARCH).v --out $(BUILD)/startup)
 	$(call signoff_step,pad-list,$(PYTHON) scripts/pad_list.py --def $(FINAL_CHIP).def --build $(BUILD) --check doc/pads.rst)
 	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff HANDOFF_CHIP=$(CHIP_DIR))

@@ -103,11 +103,11 @@ $(B_ECO)/cells.tcl: $(B_ECO)/patch.v eco/patch_cells.py
 	$(PYTHON) eco/patch_cells.py $< --out $@
 
 eco_place: $(B_ECO)/9_eco_place.odb
-$(B_ECO)/9_eco_place.md5: $(ECO_START) $(B_ECO)/cells.tcl $(tukuche_SDC) $(tukuche_FAST_LIBS) flow/setup.tcl flow/corners.tcl \
-                          eco/eco1_place.tcl FORCE
+$(B_ECO)/9_eco_place.md5: $(ECO_START) $(B_ECO)/cells.tcl $(BUILD)/tukuche/scan_chains.txt $(tukuche_SDC) \
+                          $(tukuche_FAST_LIBS) flow/setup.tcl flow/corners.tcl eco/eco1_place.tcl FORCE
 	$(stamp)
-$(B_ECO)/9_eco_place.odb $(B_ECO)/9_eco_place.def &: $(B_ECO)/9_eco_place.md5
-	$(call eco_stage,eco/eco1_place.tcl,$(ECO_START),$(B_ECO)/9_eco_place,$(B_ECO)/logs/9_eco_place.log,ECO_CELLS=$(B_ECO)/cells.tcl)
+$(B_ECO)/9_eco_place.odb $(B_ECO)/9_eco_place.def $(B_ECO)/scan_chains.txt &: $(B_ECO)/9_eco_place.md5
+	$(call eco_stage,eco/eco1_place.tcl,$(ECO_START),$(B_ECO)/9_eco_place,$(B_ECO)/logs/9_eco_place.log,ECO_CELLS=$(B_ECO)/cells.tcl RELEASE_CHAINS=$(BUILD)/tukuche/scan_chains.txt)
 
 eco_route: $(B_ECO)/final.odb
 $(B_ECO)/final.md5: $(B_ECO)/9_eco_place.odb $(tukuche_SDC) $(tukuche_FAST_LIBS) flow/setup.tcl flow/corners.tcl \

@@ -210,6 +210,10 @@ while {[gets $stream line] >= 0} {
     continue
   }
   lassign [lindex $line 0] master name pins
+  # The new registers are scan flops, stitched into a chain below
+  if {$master eq "sg13g2_dfrbpq_1"} {
+    set master sg13g2_sdfrbpq_1
+  }
   set cell [[ord::get_db] findMaster $master]
   if {$cell eq "NULL"} {
     error "eco: no master $master"
@@ -369,6 +373,87 @@ proc unlock_released {} {
 lock_released
 detailed_placement
 unlock_released
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# The new registers join chain 1 between u_despreader.job_finished and
+# u_despreader.sel_first[0], released flops on the north branch of core_clk
+# like the new ones, so the segment needs no lock-up latch.  They follow
+# one another by nearest neighbour from job_finished, take scan_en from a
+# buffer beside the driver of sel_first[0]'s, and chain 1 grows from 3,180
+# to 3,210 flops, within 31 of the others.
+set scan_from $register(u_despreader.job_finished)
+set scan_to $register(u_despreader.sel_first\[0\])
+if {[[$scan_to findITerm SCD] getNet] ne [[$scan_from findITerm Q] getNet]} {
+  error "eco: sel_first\[0\] does not follow job_finished in its scan chain"
+}
+set tap(scan_enable) [pin_net $scan_to SCE]
+
+lassign [[$scan_from findITerm Q] getAvgXY] found x y
+set remaining $flops
+set previous_net [tap_buffer job_finished]
+set order {}
+while {[llength $remaining] > 0} {
+  set best ""
+  foreach flop $remaining {
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  set remaining [lmap flop $remaining {expr {$flop eq $best ? [continue] : $flop}}]
+  [$best findITerm SCD] connect $previous_net
+  [$best findITerm SCE] connect [tap_buffer scan_enable]
+  set previous_net [[$best findITerm Q] getNet]
+  lassign [$best getLocation] x y
+  lappend order $best
+}
+[$scan_to findITerm SCD] disconnect
+[$scan_to findITerm SCD] connect $previous_net
+foreach inst $added {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    $inst setLocation {*}$start($inst)
+    $inst setPlacementStatus PLACED
+  }
+}
+lock_released
+detailed_placement
+unlock_released
+
+# The chip's chain list with the new registers in chain 1
+set chains_in [open $::env(RELEASE_CHAINS)]
+set chains_out [open $::env(RESULTS)/scan_chains.txt w]
+set shift 0
+set inserted 0
+while {[gets $chains_in line] >= 0} {
+  if {[regexp {^\s*(\d+)\s+(\d+)\s+(\S+)\s+(\S+)\s*$} $line -> chain position cell instance]} {
+    if {$chain == 1 && $shift > 0} {
+      set line [format "  %-6d %-9d %-18s %s" $chain [expr {$position + $shift}] $cell $instance]
+    }
+    puts $chains_out $line
+    if {$chain == 1 && $instance eq [string map {\\ {}} [$scan_from getName]]} {
+      foreach flop $order {
+        incr position
+        puts $chains_out [format "  %-6d %-9d %-18s %s" 1 $position [[$flop getMaster] getName] \
+          [string map {\\ {}} [$flop getName]]]
+      }
+      set shift [llength $order]
+      set inserted 1
+    }
+  } else {
+    puts $chains_out $line
+  }
+}
+close $chains_in
+close $chains_out
+if {!$inserted} {
+  error "eco: job_finished is not in chain 1 of $::env(RELEASE_CHAINS)"
+}
+puts "eco: [llength $order] registers stitched into chain 1 after job_finished"
 
 # ============================================================================
 # Clock and supplies
