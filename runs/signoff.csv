@@ -28,16 +28,16 @@ tukuche,synth_cells,28037
 tukuche,timed_endpoints,22694
 tukuche,wire_length_um,1.7811e+06
 tukuche-eco1,bench_mhyp_per_s,256
-tukuche-eco1,cell_area_um2,597631
+tukuche-eco1,cell_area_um2,597934
 tukuche-eco1,core_area_um2,3.9597e+06
 tukuche-eco1,die_area_um2,7.5735e+06
 tukuche-eco1,excepted_endpoints,430
 tukuche-eco1,exceptions,21
-tukuche-eco1,hold_slack_ns,0.024613
+tukuche-eco1,hold_slack_ns,0.022581
 tukuche-eco1,max_delays_ns,24.999
 tukuche-eco1,period_ns,8.333
-tukuche-eco1,power_mw,99.8119
-tukuche-eco1,setup_slack_ns,0.159543
+tukuche-eco1,power_mw,99.7584
+tukuche-eco1,setup_slack_ns,0.339448
 tukuche-eco1,synth_cells,28311
-tukuche-eco1,timed_endpoints,22784
-tukuche-eco1,wire_length_um,1.8522e+06
+tukuche-eco1,timed_endpoints,22844
+tukuche-eco1,wire_length_um,1.85687e+06
