@@ -38,6 +38,18 @@ passed and the chip with 32. An earlier release run on route-t21
 (release-try1) failed the clock report, and section 4.1 gives the skew
 before and after the fix.
 
+Release 1.1 is release 1.0's routed chip with ECO 1 (the capture break of
+the Tukuche-PS Interface Description, section 3.4), and the hand-off folder
+of release 1.1 is built from the ECO's layout (``build/tukuche-eco1``). The
+ECO adds 462 cells in free sites north of the partition and in the east
+channel, and moves, resizes or removes no released cell. Its sign-off holds
+the ports, pins, pin order, outline and placement frozen against the
+release database, so the ADC's instance, pins, keep-out, supply routes and
+pads in sections 2 to 7 are those of route-t22. The nets that the ECO routes
+again are the nets of its new cells and 55 released nets that feed them;
+none is a net of the ADC. Figures of the ECO's own run are given where they
+differ, under its run name (``runs/eco-1.rst``).
+
 2. ADC merge
 ============
 

@@ -248,3 +248,80 @@ cause and fix.
      - 0
      - 590,809
      - release-1.0
+   * - eco-w1
+     - tukuche-eco1
+     - ECO 1 of 2768bdd, FRAMES fix d7c20cc
+     - ECO, sign-off whole
+     - +0.279 (trial)
+     - 0.00
+     - +0.023
+     - \-
+     - 0
+     - 596,205
+     - eco-1
+   * - eco-w2
+     - tukuche-eco1
+     - repair margins of the ECO's new nets
+     - ECO, sign-off whole (stopped)
+     - +0.276
+     - 0.00
+     - +0.025
+     - \-
+     - 0
+     - 596,497
+     - eco-1
+   * - eco-w3
+     - tukuche-eco1
+     - leaves of sg13g2_buf_8
+     - ECO, sign-off whole, recorded
+     - +0.160
+     - 0.00
+     - +0.025
+     - \-
+     - 0
+     - 596,548
+     - eco-1
+   * - search-e1
+     - search
+     - bench inside the patched chip
+     - sign-off whole, recorded
+     - +0.452
+     - 0.00
+     - +0.074
+     - \-
+     - 0
+     - 702,371
+     - eco-1
+   * - release-1.1-try1
+     - both
+     - 1a6d0b9, clean checkout, empty build
+     - make signoff --release
+     - +0.160
+     - 0.00
+     - +0.025
+     - \-
+     - 0
+     - 596,548
+     - release-1.1
+   * - eco-r4
+     - tukuche-eco1
+     - new registers on scan chain 1
+     - sign-off, figures recorded
+     - +0.339
+     - 0.00
+     - +0.023
+     - \-
+     - 0
+     - 596,850
+     - eco-1
+   * - release-1.1
+     - both
+     - 665b5fa, clean checkout, empty build
+     - make signoff --release
+     - +0.339
+     - 0.00
+     - +0.023
+     - \-
+     - 0
+     - 596,850
+     - release-1.1
