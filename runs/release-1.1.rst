@@ -42,7 +42,10 @@ rebuilt the layout from the empty folder in 571 s. Its routed DEFs of
 ``search``, ``tukuche`` and ``tukuche-eco1`` held the same components and
 nets as those that runs search-e1 and eco-w3 had signed off, and its
 ``tukuche-eco1`` GDS had the same md5 sum, so release 1.0's databases are
-rebuilt exactly and ECO 1 on them repeats. It ended ``SIGNOFF PASS`` at
+rebuilt exactly and ECO 1 on them repeats. On that rebuilt release chip,
+``signoff run signoff/tukuche.toml`` with the checks that give the recorded
+figures and ``record`` (run rel10-record) passed the record check, 15 of 15
+items; its bench is open only on the listed capture_reset miss. It ended ``SIGNOFF PASS`` at
 both levels and passed 22 of 28 steps: the six port timing steps failed on
 the ECO's 30 registers, which were on no scan chain. They were stitched into
 chain 1 (``runs/eco-1.rst``, section 3) before this run.

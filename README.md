@@ -59,7 +59,10 @@ equivalence against the patched synthesis.
 **Release 1.0 is commit 6ae8f18** (`runs/release-1.0.rst`). `make` still
 rebuilds its databases of both levels: from an empty build folder the
 routed chip and partition came out identical to release 1.0's, every
-component and net of both final DEFs (run release-1.1). Its
+component and net of both final DEFs (run release-1.1), and
+`signoff run signoff/tukuche.toml --only
+bench,placement,routing,slack,power,size,sdc,exceptions,constrained,record`
+on it passed the record check, 15 of 15 items (run rel10-record). Its
 sign-off configuration `signoff/tukuche.toml` and `make signoff-1.0`
 remain. Its bench now has one listed miss in `signoff/pending`: the run
 capture_reset, which starts at a known ADC word since the testbench
