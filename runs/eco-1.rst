@@ -186,7 +186,6 @@ survivors, none in the new logic), coverage 99.2% of lines and 98.8% of branches
 A break with a frame in flight (the stale FIFO pops of a CAPTURE reset
 mid-frame) cannot be placed at a known ADC word, so the chip runs judge it
 leniently only (resets, capture_reset); ``python3 -m model.breaks --check``
-covers its arithmetic. The kit's extra DRC rules ran on the ECO's
-layout before the scan stitch (eco-trial-e, eco-w3), not after it; the
-release run checked the main rules and density. The ID register reads the
+covers its arithmetic. The kit's extra DRC rules ran on the final
+ECO layout without the release bars (drc-eco1, 3 of 3 items, 23 minutes). The ID register reads the
 same in releases 1.0 and 1.1.

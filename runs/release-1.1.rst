@@ -107,7 +107,9 @@ breaks                     region of 8 tags holds in every case (9,640 break pha
 ==============
 
 At a release of over 10,000 cells the sign-off's DRC runs the kit's main
-rules and density, not its extra rules; on the same ECO layout all rules
-ran and passed in run eco-trial-e and in eco-w3 (3 of 3 items). The bond
+rules and density, not its extra rules. After the run,
+``signoff run signoff/tukuche-eco1.toml --only drc`` without the release
+bars on the same layout (run drc-eco1, GDS of the same md5 sum) ran all of
+them with density and passed (3 of 3 items). The bond
 pads' capacitance is outside the sign-off's parasitics. A break with a frame
 in flight is judged leniently only (``runs/eco-1.rst``, section 5).

@@ -105,7 +105,7 @@ the following table, with release 1.0's beside them where they differ.
 | ADC supply EM | 12 mA within DC current limits | 0 faults (12 mA on every segment and Via2 array of 441 cuts) | | release-1.1 adc-supply-em |
 | AVDD/AVSS apart | own pads only, never tied to core rails | 0 faults in the DEF and the LVS extraction | | release-1.1 adc-supply-net |
 | ADC keep-out | no core cell, wire or fill | 0 faults on the DEF and the filled GDS | | release-1.1 keepout |
-| DRC, density, LVS | no marker | pass at both levels (release: main rules and density; all rules on the ECO's layout before its scan stitch in eco-w3); LVS 26 of 26 items at the chip | all rules in drc-t22 | release-1.1, eco-w3 |
+| DRC, density, LVS | no marker | pass at both levels (release: main rules and density; all rules on the final ECO layout in drc-eco1); LVS 26 of 26 items at the chip | all rules in drc-t22 | release-1.1, drc-eco1 |
 | Crossings | every crossing listed and verified | 12 of 12 items, none of scheme other | | release-1.1 |
 | Pad list and hand-off | GDS, LEF, Liberty, netlists, SPEF, SDC, pad list, ADC views | 64 pads, 0 disagreements; 21 files from the ECO's layout, 0 faults, each SPEF from its corner's extraction | SPEF scaled in the header | release-1.1 pad-list, handoff |
 | Unit benches, break region | - | 97 of 97 unit cases on the released and the patched RTL; region of 8 tags holds over 9,640 break phases | not rerun | release-1.1 unit, breaks |
@@ -142,9 +142,9 @@ the following table, with release 1.0's beside them where they differ.
   is outside the sign-off's parasitics. With it, the scan outputs keep
   +0.053 ns of setup in shift at the slow corner (route-t21, release 1.0).
 - At a release the sign-off leaves out the kit's extra DRC rules. On the
-  ECO's layout before its scan stitch they ran without the release bars
-  (eco-trial-e, eco-w3: all rules and density) and passed; the release run
-  checked the final layout with the main rules and density.
+  final ECO layout, whose GDS has the release run's md5 sum, they ran
+  without the release bars (drc-eco1: all rules and density, 3 of 3 items)
+  and passed.
 - The hand-off SPEF of each corner is an extraction with that corner's
   rules: the kit's patterns rules at typical and copies with 1.12 and 0.88
   times their capacitance, the spread that the sign-off applies. Their
