@@ -53,7 +53,6 @@ export DONT_USE
 
 include tools/tools.mk
 include views/views.mk
-include eco/eco.mk
 include tests/unit/unit.mk
 
 # ============================================================================
@@ -75,6 +74,38 @@ tukuche_BLACKBOXES = search adc_dual10
 tukuche_LEFS       = $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BOND_LEF) $(call sram_lef,$(SRAM32)) $(ADC_LEF)
 tukuche_LIBS       = $(CELL_SLOW) $(IO_SLOW) $(call sram_slow,$(SRAM32)) $(ADC_LIB)
 tukuche_VIEWS      = $(BUILD)/search/search.lef $(BUILD)/search/search_slow.lib
+
+# One module synthesized alone with the levels' settings, for the area
+# trials: make trial_synth TRIAL_TOP=lane [TRIAL_RTL=folder].  Its area, every
+# flop at its scan twin's, is in $(BUILD)/trial/TOP/area.json.
+TRIAL_TOP ?= lane
+TRIAL_RTL ?= $(RTL)
+TRIAL_DIR  = $(BUILD)/trial/$(TRIAL_TOP)
+TRIAL_LIBS = $(CELL_SLOW) $(call sram_slow,$(SRAM64)) $(call sram_slow,$(SRAM32))
+TRIAL_LEFS = $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(SRAM64)) $(call sram_lef,$(SRAM32))
+
+.PHONY: trial_synth
+trial_synth:
+	@mkdir -p $(TRIAL_DIR)/logs $(TRIAL_DIR)/reports
+	@rm -rf $(TRIAL_DIR)/stages
+	@echo "trial: synthesis of $(TRIAL_TOP) from $(TRIAL_RTL)"
+	@SYNTH_TOP=$(TRIAL_TOP) SYNTH_NETLIST=$(TRIAL_DIR)/1_synth.v SYNTH_REPORTS=$(TRIAL_DIR)/reports \
+	 SYNTH_STAGES=$(TRIAL_DIR)/stages SYNTH_SDC=constraints/trial.sdc \
+	 SYNTH_RTL="$(TRIAL_RTL)/tukuche_pkg.sv $$($(PYTHON) flow/rtl_files.py --top $(TRIAL_TOP) $(TRIAL_RTL) | tr ' ' '\n' | grep -v '/tukuche_pkg.sv$$')" \
+	 SYNTH_LIBS="$(TRIAL_LIBS)" SYNTH_LEFS="$(TRIAL_LEFS)" SYNTH_BLACKBOXES="" SYNTH_DONT_USE="$(DONT_USE)" \
+	 SYNTH_RESETS=rst_n SYNTH_CLOCK_GATE=sg13g2_slgcp_1 \
+	 $(SYNTHESIZE) > $(TRIAL_DIR)/logs/1_synth.log 2>&1 || { tail -30 $(TRIAL_DIR)/logs/1_synth.log; exit 1; }
+	@$(PYTHON) scripts/synth_area.py --netlist $(TRIAL_DIR)/1_synth.v --lib $(CELL_SLOW) --json $(TRIAL_DIR)/area.json
+
+# The standard-cell area of both levels' synthesis, every flop at its scan
+# twin's area
+.PHONY: synth_area
+synth_area: $(BUILD)/search/1_synth.v $(BUILD)/tukuche/1_synth.v
+	@for level in search tukuche; do \
+	   echo "$$level:"; \
+	   $(PYTHON) scripts/synth_area.py --netlist $(BUILD)/$$level/1_synth.v --lib $(CELL_SLOW) \
+	     --json $(BUILD)/$$level/reports/synth_area.json || exit 1; \
+	 done
 
 # ============================================================================
 # Content stamps
@@ -230,13 +261,12 @@ include tools/equivalence.mk
 # result and time to $(BUILD)/ci/steps.txt.  The sign-off configurations name
 # build/, so CI runs there.
 CI_SIGNOFF ?= lock,design,bench,coverage,mutants
-CI_RELEASE_SIGNOFF = lock,design
-CI_STEPS    = tools signoff-search signoff-tukuche signoff-eco flow-search flow-tukuche early-search early-tukuche \
+CI_STEPS    = tools signoff-search signoff-tukuche flow-search flow-tukuche early-search early-tukuche \
               floorplan equivalence
 CI_MAKE     = $(MAKE) --no-print-directory PARTITION_VIEWS=placed
 
 .PHONY: ci ci-flow ci-steps $(addprefix ci-,$(CI_STEPS))
-ci: ci-tools ci-signoff-search ci-signoff-tukuche ci-signoff-eco ci-flow
+ci: ci-tools ci-signoff-search ci-signoff-tukuche ci-flow
 ci-flow: ci-flow-search ci-flow-tukuche ci-early-search ci-early-tukuche ci-floorplan ci-equivalence
 ci-steps:
 	@echo $(CI_STEPS)
@@ -256,17 +286,10 @@ endef
 ci-tools:
 	$(call ci_step,tools,$(MAKE) --no-print-directory flow-tools)
 
-# The partition's bench plays around it the patched chip of ECO 1
 ci-signoff-search:
-	$(call ci_step,signoff-search,$(MAKE) --no-print-directory eco_rtl eco_tb && signoff run signoff/search.toml --only $(CI_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff-ci/search)
-# The released chip's RTL is locked and its bench, coverage and mutants were
-# signed off at release 1.0 (make signoff-1.0 runs them again); CI holds its
-# sources to the lock and the design check, and runs the bench, coverage and
-# mutants on the chip of ECO 1
+	$(call ci_step,signoff-search,signoff run signoff/search.toml --only $(CI_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff-ci/search)
 ci-signoff-tukuche:
-	$(call ci_step,signoff-tukuche,signoff run signoff/tukuche.toml --only $(CI_RELEASE_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff-ci/tukuche)
-ci-signoff-eco:
-	$(call ci_step,signoff-eco,$(MAKE) --no-print-directory eco_rtl eco_tb && signoff run signoff/tukuche-eco1.toml --only $(CI_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff-ci/tukuche-eco1)
+	$(call ci_step,signoff-tukuche,signoff run signoff/tukuche.toml --only $(CI_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff-ci/tukuche)
 
 ci-flow-search:
 	$(call ci_step,flow-search,$(CI_MAKE) search_global)
@@ -301,14 +324,7 @@ clean:
 # hand-off folder, the unit testbenches and the break region's derivation.
 # Every step runs, each logs to $(SIGNOFF_LOGS)/STEP.log and adds its result
 # to steps.txt there; the target fails if any step did.
-#
-# SIGNOFF_CHIP names the chip's sign-off configuration and build folder:
-# tukuche-eco1 (release 1.1, the default) or tukuche (release 1.0, make
-# signoff-1.0).
-SIGNOFF_CHIP ?= tukuche-eco1
-ifeq ($(filter $(SIGNOFF_CHIP),tukuche tukuche-eco1),)
-  $(error SIGNOFF_CHIP is $(SIGNOFF_CHIP), neither tukuche nor tukuche-eco1)
-endif
+SIGNOFF_CHIP = tukuche
 SIGNOFF_STEPS = layout signoff-search signoff-$(SIGNOFF_CHIP) keepout adc-supply-em adc-supply-net tm2 ir-split \
                 utilization clocks flat-func-slow flat-func-typical flat-func-fast flat-shift-slow flat-shift-typical \
                 flat-shift-fast port-func-slow port-func-typical port-func-fast port-shift-slow port-shift-typical \
@@ -322,8 +338,7 @@ CHIP_DIR      = $(BUILD)/$(SIGNOFF_CHIP)
 CHIP_SIGNOFF  = $(BUILD)/signoff/$(SIGNOFF_CHIP)
 FINAL_CHIP    = $(CHIP_DIR)/final
 FINAL_SEARCH  = $(BUILD)/search/final
-SIGNOFF_LAYOUT = adc_views search_views search_gds search_finish tukuche_finish tukuche_gds \
-                 $(if $(filter tukuche-eco1,$(SIGNOFF_CHIP)),eco)
+SIGNOFF_LAYOUT = adc_views search_views search_gds search_finish tukuche_finish tukuche_gds
 
 # The chip's signed-off netlist and parasitics for the flat and port timing
 corner_name = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typical,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
@@ -352,10 +367,7 @@ define port_step
 	$(call signoff_step,port-$(1)-$(2),mkdir -p $(BUILD)/port_timing && PORT_MODE=$(1) PORT_CORNER=$(2) BUILD=$(BUILD) $(PORT_CHIP) REPORTS=$(BUILD)/port_timing $(ROUTE) scripts/port_timing.tcl)
 endef
 
-.PHONY: signoff signoff-1.0
-signoff-1.0:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_CHIP=tukuche
-
+.PHONY: signoff
 signoff:
 	@test "$(BUILD)" = build || { echo "signoff: BUILD is $(BUILD); the sign-off configurations read build/"; exit 1; }
 	@test "$(PARTITION_VIEWS)" = routed || { echo "signoff: the chip is signed off on the routed partition's views"; exit 1; }
@@ -390,6 +402,28 @@ signoff:
 	$(call signoff_step,breaks,$(PYTHON) -m model.breaks --check)
 	@echo "signoff: $$(grep -c ' passed ' $(SIGNOFF_LOGS)/steps.txt) of $$(wc -l < $(SIGNOFF_LOGS)/steps.txt) steps passed"
 	@! grep -q ' failed ' $(SIGNOFF_LOGS)/steps.txt
+
+# ============================================================================
+# Earlier releases
+# ============================================================================
+
+# Each earlier release is rebuilt from the committed files of its commit:
+# git archive writes them to $(BUILD)/release-N/tree, whose own build folder
+# starts empty, and its own make signoff runs there (release 1.1 is the
+# partition of release 1.0 with ECO 1 on the chip).  Its steps' results are in
+# $(BUILD)/release-N/tree/build/signoff-steps/.  Not part of CI: each takes
+# about an hour at 8 threads.
+RELEASE_COMMIT_1.0 = 6ae8f188625158e0fb1539e01b86557a2f062226
+RELEASE_COMMIT_1.1 = 665b5faf48a93182ed75707a840882bf94dae872
+
+.PHONY: release-1.0 release-1.1
+release-1.0 release-1.1: release-%:
+	@git cat-file -e $(RELEASE_COMMIT_$*)^{commit} || { echo "release $*: commit $(RELEASE_COMMIT_$*) is not in this clone"; exit 1; }
+	@rm -rf $(BUILD)/release-$* && mkdir -p $(BUILD)/release-$*/tree/build
+	@git archive $(RELEASE_COMMIT_$*) | tar -x -C $(BUILD)/release-$*/tree
+	@echo "release $*: files of $(RELEASE_COMMIT_$*) in $(BUILD)/release-$*/tree"
+	@$(MAKE) --no-print-directory -C $(BUILD)/release-$*/tree signoff BUILD=build THREADS=$(THREADS) \
+	   SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 # Clock tree, routing and the finished layout
 ifeq ($(PARTITION_VIEWS),routed)

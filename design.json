@@ -5,7 +5,9 @@
     "rtl/accumulator.sv",
     "rtl/adc_dual10.sv",
     "rtl/adc_fifo.sv",
+    "rtl/break_check.sv",
     "rtl/capture.sv",
+    "rtl/capture_break.sv",
     "rtl/channel_dft.sv",
     "rtl/channelizer.sv",
     "rtl/chip_phase.sv",
@@ -85,13 +87,13 @@
       "+test=offsets +start=35",
       "+test=zero_psdu +start=8",
       "+test=noise_frame +start=22",
-      "+test=align +start=3",
+      "+test=align,last_detect +start=3",
       "+test=resets +start=39",
       "+test=search_reset +start=14",
       "+test=capture_reset +start=30",
       "+test=overflow +start=26",
-      "+test=last_detect +start=17",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=break_states,break_extend,break_pause +start=17 +watchdog_us=8000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,40 +31,40 @@
     "top": "tukuche_tb",
     "instance": "dut.u_search",
     "files": [
-      "build/eco/rtl/adc_fifo.sv",
-      "build/eco/rtl/break_check.sv",
-      "build/eco/rtl/capture_break.sv",
-      "build/eco/rtl/capture.sv",
-      "build/eco/rtl/channel_dft.sv",
-      "build/eco/rtl/channelizer.sv",
-      "build/eco/rtl/chip_phase.sv",
-      "build/eco/rtl/clock_mux.sv",
-      "build/eco/rtl/clock_reset.sv",
-      "build/eco/rtl/despread_context.sv",
-      "build/eco/rtl/despreader.sv",
-      "build/eco/rtl/history_port.sv",
-      "build/eco/rtl/output_port.sv",
-      "build/eco/rtl/polyphase_coefficients.sv",
-      "build/eco/rtl/polyphase_filter.sv",
-      "build/eco/rtl/record_fifo.sv",
-      "build/eco/rtl/register_file.sv",
-      "build/eco/rtl/resampler.sv",
-      "build/eco/rtl/resampler_coefficients.sv",
-      "build/eco/rtl/reset_mux.sv",
-      "build/eco/rtl/reset_stage.sv",
-      "build/eco/rtl/reset_sync.sv",
-      "build/eco/rtl/ring_port.sv",
-      "build/eco/rtl/sram_512x32.sv",
-      "build/eco/rtl/symbol_correlator.sv",
-      "build/eco/rtl/symbol_engine.sv",
-      "build/eco/rtl/sync_bit.sv",
-      "build/eco/rtl/tukuche.sv",
-      "build/eco/rtl/twiddle_rotator.sv",
-      "build/eco/tb/tukuche_tb_pkg.sv",
-      "build/eco/tb/ring_host.sv",
-      "build/eco/tb/ring_part.sv",
-      "build/eco/tb/output_receiver.sv",
-      "build/eco/tb/tukuche_tb.sv"
+      "rtl/adc_fifo.sv",
+      "rtl/break_check.sv",
+      "rtl/capture_break.sv",
+      "rtl/capture.sv",
+      "rtl/channel_dft.sv",
+      "rtl/channelizer.sv",
+      "rtl/chip_phase.sv",
+      "rtl/clock_mux.sv",
+      "rtl/clock_reset.sv",
+      "rtl/despread_context.sv",
+      "rtl/despreader.sv",
+      "rtl/history_port.sv",
+      "rtl/output_port.sv",
+      "rtl/polyphase_coefficients.sv",
+      "rtl/polyphase_filter.sv",
+      "rtl/record_fifo.sv",
+      "rtl/register_file.sv",
+      "rtl/resampler.sv",
+      "rtl/resampler_coefficients.sv",
+      "rtl/reset_mux.sv",
+      "rtl/reset_stage.sv",
+      "rtl/reset_sync.sv",
+      "rtl/ring_port.sv",
+      "rtl/sram_512x32.sv",
+      "rtl/symbol_correlator.sv",
+      "rtl/symbol_engine.sv",
+      "rtl/sync_bit.sv",
+      "rtl/tukuche.sv",
+      "rtl/twiddle_rotator.sv",
+      "tb/tukuche_tb_pkg.sv",
+      "tb/ring_host.sv",
+      "tb/ring_part.sv",
+      "tb/output_receiver.sv",
+      "tb/tukuche_tb.sv"
     ],
     "inc": [],
     "data": [

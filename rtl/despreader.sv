@@ -31,7 +31,12 @@ module despreader (
     output logic        sts_det_ignored,
     output logic        sts_false_alarm,
     output logic        sts_frame_done,
-    output logic [15:0] sts_context_state
+    output logic [15:0] sts_context_state,
+
+    input  logic        brk_valid,
+    input  logic [8:0]  brk_tag,
+    input  logic [8:0]  brk_first_age,
+    input  logic [8:0]  brk_last_age
 );
 
     localparam logic [1:0] IDLE = 2'd0;
@@ -238,6 +243,24 @@ module despreader (
         endcase
     end
 
+    // A job whose window meets a break region is cancelled, and the context
+    // is then abandoned (break_check)
+    logic       break_cancel;
+    logic [8:0] abandon_start;
+
+    break_check u_break_check (
+        .job_active    (job_active),
+        .job_finished  (job_finished),
+        .window_start  (sel_first),
+        .window_end    (window_end),
+        .brk_valid     (brk_valid),
+        .brk_tag       (brk_tag),
+        .brk_first_age (brk_first_age),
+        .brk_last_age  (brk_last_age),
+        .cancel        (break_cancel),
+        .abandon_start (abandon_start)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             scan <= 3'd0;
@@ -257,6 +280,9 @@ module despreader (
                 job_finished <= 1'b1;
             end
             if (accept && job_active && event_channel == scan) begin
+                job_cancel <= 1'b1;
+            end
+            if (break_cancel) begin
                 job_cancel <= 1'b1;
             end
             if (writeback) begin
@@ -382,7 +408,8 @@ module despreader (
     // ------------------------------------------------------------------------
 
     // The copy takes the next context when scan moves, and the update when
-    // context scan is loaded while scan stands. Scan moves on after closing or
+    // context scan is loaded while scan stands. A cancelled job's window start
+    // is the exception (break_check above). Scan moves on after closing or
     // dropping a context and never in a clock that loads another one, so the
     // copy always equals context scan.
     assign scan_next = scan + 3'd1;
@@ -400,8 +427,17 @@ module despreader (
     end
 
     always_ff @(posedge clk) begin
-        if (scan_step) begin
+        if (break_cancel) begin
+            sel_first <= abandon_start;
+        end else if (scan_step) begin
             sel_first <= first[scan_next];
+        end else if (sel_load) begin
+            sel_first <= next_first;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (scan_step) begin
             sel_counter <= counter[scan_next];
             sel_seven <= seven[scan_next];
             sel_track <= track[scan_next];
@@ -409,7 +445,6 @@ module despreader (
             sel_nibble <= nibble[scan_next];
             sel_header_done <= header_done[scan_next];
         end else if (sel_load) begin
-            sel_first <= next_first;
             sel_counter <= next_counter;
             sel_seven <= next_seven;
             sel_track <= next_track;

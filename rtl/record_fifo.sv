@@ -46,7 +46,9 @@ module record_fifo (
   assign rec_ready    = rst_n && (used <= 7'd58);
   assign accept       = rec_valid && rst_n && ({5'd0, rec_count} <= space);
   assign rec_dropped  = rec_valid && !accept;
-  assign frame_queued = accept && (rec_bytes[7:4] == TYPE_END);
+  // A frame is done at an END with payload 0x01; an END 0x00 closes an
+  // abandoned frame and counts in neither FRAMES nor FRAME_DONE.
+  assign frame_queued = accept && (rec_bytes[7:4] == TYPE_END) && rec_bytes[8];
 
   // ---------------------------------------------------------------------------
   // Write, up to six bytes in one clock

@@ -459,6 +459,28 @@ module tukuche (
   // Despreader and output
   // ===========================================================================
 
+  // Breaks in the sample stream, for the despreader's windows
+  logic        brk_valid;
+  logic [8:0]  brk_tag;
+  logic [8:0]  brk_first_age;
+  logic [8:0]  brk_last_age;
+
+  capture_break u_capture_break (
+    .clk              (core_clk_pad),
+    .rst_n            (channelizer_rst_n),
+    .test_mode        (test_mode_pad),
+    .capture_reset    (soft_reset[0]),
+    .capture_in_reset (capture_in_reset),
+    .capture_enable   (capture_enable),
+    .smp_valid        (smp_valid),
+    .smp_channel      (smp_channel),
+    .smp_tag          (smp_tag),
+    .brk_valid        (brk_valid),
+    .brk_tag          (brk_tag),
+    .brk_first_age    (brk_first_age),
+    .brk_last_age     (brk_last_age)
+  );
+
   despreader u_despreader (
     .clk                (core_clk_pad),
     .rst_n              (despread_rst_n),
@@ -484,7 +506,11 @@ module tukuche (
     .sts_det_ignored    (detect_ignored),
     .sts_false_alarm    (false_alarm),
     .sts_frame_done     (),
-    .sts_context_state  (context_state)
+    .sts_context_state  (context_state),
+    .brk_valid          (brk_valid),
+    .brk_tag            (brk_tag),
+    .brk_first_age      (brk_first_age),
+    .brk_last_age       (brk_last_age)
   );
 
   record_fifo u_record_fifo (

@@ -1417,8 +1417,10 @@ package tukuche_tb_pkg;
             abandoned = 1;
         label = $sformatf("%s channel %0d", data.name, channel);
         frames_of(data.records[channel], {label, " model"}, 0, 0, 1, 1, expected_frames, loose_expected);
-        frames_of(rx_records[channel], label, lenient, drops, lenient || abandoned, abandoned, received_frames,
-                  loose_received);
+        // a break abandons a frame in its PHR too, so a lenient playback takes
+        // END 00 right after a DETECT
+        frames_of(rx_records[channel], label, lenient, drops, lenient || abandoned, lenient || abandoned,
+                  received_frames, loose_received);
         frames_expected += expected_frames.size();
         foreach (rx_records[channel][k])
           if (record_kind(rx_records[channel][k]) == TYPE_DETECT)

@@ -1,12 +1,10 @@
 # ----------------------------------------------------------------------------
-# unit.mk : unit testbenches on the release and the patched RTL
+# unit.mk : unit testbenches on the RTL
 # ----------------------------------------------------------------------------
 
-# Every case runs in Verilator on rtl/ (release) and on the ECO's patched RTL
-# (eco), where the despreader bench takes eco/unit.patch.  A case logs to
-# $(UNIT)/VARIANT/CASE.log and passes only on its bench's BENCH PASS line,
-# with no BENCH FAIL and a clean exit within UNIT_TIMEOUT seconds.  Needs
-# eco/eco.mk included first.
+# Every case runs in Verilator on rtl/.  A case logs to $(UNIT)/rtl/CASE.log
+# and passes only on its bench's BENCH PASS line, with no BENCH FAIL and a
+# clean exit within UNIT_TIMEOUT seconds.
 
 UNIT          = $(BUILD)/unit
 UNIT_JOBS    ?= 4
@@ -48,21 +46,9 @@ unit_params_search2     = -GLANES=2
 unit_params_search3     = -GLANES=3
 unit_params_search4     = -GLANES=4
 
-UNIT_RTL_release     = rtl
-UNIT_BENCHES_release = tests/unit
-UNIT_DEPS_release    = $(wildcard rtl/*.sv) $(wildcard tests/unit/*.sv)
-
-UNIT_RTL_eco         = $(ECO_RTL)
-UNIT_BENCHES_eco     = $(UNIT)/eco/benches/tests/unit
-UNIT_DEPS_eco        = $(ECO_RTL)/applied $(UNIT)/eco/benches/applied
-
-# The patched benches, copies of tests/unit with eco/unit.patch
-$(UNIT)/eco/benches/applied: $(wildcard tests/unit/*.sv) eco/unit.patch
-	@echo "unit: patched benches"
-	@rm -rf $(@D) && mkdir -p $(@D)/tests/unit
-	@cp tests/unit/*.sv $(@D)/tests/unit/
-	@patch -s -p0 -d $(@D) < eco/unit.patch
-	@touch $@
+UNIT_RTL_rtl     = rtl
+UNIT_BENCHES_rtl = tests/unit
+UNIT_DEPS_rtl    = $(wildcard rtl/*.sv) $(wildcard tests/unit/*.sv)
 
 # $(call unit_build,variant,bench)
 define unit_build
@@ -76,7 +62,7 @@ $(UNIT)/$(1)/$(2)/obj/bench: $(UNIT_DEPS_$(1)) tests/unit/unit.mk
 	@touch $$@
 endef
 
-$(foreach variant,release eco,$(foreach bench,$(UNIT_BENCHES),$(eval $(call unit_build,$(variant),$(bench)))))
+$(foreach variant,rtl,$(foreach bench,$(UNIT_BENCHES),$(eval $(call unit_build,$(variant),$(bench)))))
 
 # ============================================================================
 # Cases
@@ -106,14 +92,9 @@ $(foreach lanes,2 3 4,$(foreach case,$(filter-out overload,$(UNIT_SEARCH_CASES))
 
 $(eval $(call unit_case,periphery,periphery,+verilator+seed+1))
 
-UNIT_RELEASE_CASES := $(UNIT_CASES)
-
-# The break case needs the patched despreader's break inputs
 $(eval $(call unit_case,despreader_break,despreader,+case=break +verilator+seed+1))
-UNIT_ECO_CASES := $(UNIT_RELEASE_CASES) despreader_break
 
-UNIT_RESULTS = $(patsubst %,$(UNIT)/release/%.result,$(UNIT_RELEASE_CASES)) \
-               $(patsubst %,$(UNIT)/eco/%.result,$(UNIT_ECO_CASES))
+UNIT_RESULTS = $(patsubst %,$(UNIT)/rtl/%.result,$(UNIT_CASES))
 
 # $(call unit_run,variant,case): the case's result file holds its verdict and
 # seconds; a failing case still makes its result, so that every case runs
@@ -132,8 +113,7 @@ $(UNIT)/$(1)/$(2).result: $(UNIT)/$(1)/$(unit_bench_$(2))/obj/bench FORCE
 	 echo "$$$$seconds $$$$verdict" > $$@
 endef
 
-$(foreach case,$(UNIT_RELEASE_CASES),$(eval $(call unit_run,release,$(case))))
-$(foreach case,$(UNIT_ECO_CASES),$(eval $(call unit_run,eco,$(case))))
+$(foreach case,$(UNIT_CASES),$(eval $(call unit_run,rtl,$(case))))
 
 # ============================================================================
 # Target
@@ -146,7 +126,7 @@ unit-cases: $(UNIT_RESULTS)
 
 unit:
 	@mkdir -p $(UNIT)
-	@rm -f $(UNIT)/release/*.result $(UNIT)/eco/*.result $(UNIT)/results.txt
+	@rm -f $(UNIT)/rtl/*.result $(UNIT)/results.txt
 	@$(MAKE) --no-print-directory -f $(UNIT_MAKEFILE) -k -j $(UNIT_JOBS) unit-cases; status=$$?; \
 	 for result in $(UNIT_RESULTS); do \
 	   name=$${result#$(UNIT)/}; name=$${name%.result}; \
