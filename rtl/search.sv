@@ -35,7 +35,12 @@ module search #(
     output logic [15:0] det_mean
 );
 
-    localparam int BINS = (LANES == 2) ? 7 : 8;
+    localparam int BINS = 8;
+
+    // eight bins are searched in mirror pairs, which two lanes cannot keep up with
+    if (LANES < 3 || LANES > 4) begin : g_lanes_unsupported
+        $fatal(1, "search: LANES = %0d is not supported, only 3 or 4 lanes search eight bins", LANES);
+    end
 
     logic                create;
     logic                first;
