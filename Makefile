@@ -98,14 +98,15 @@ trial_synth:
 	@$(PYTHON) scripts/synth_area.py --netlist $(TRIAL_DIR)/1_synth.v --lib $(CELL_SLOW) --json $(TRIAL_DIR)/area.json
 
 # The standard-cell area of both levels' synthesis, every flop at its scan
-# twin's area
+# twin's area, against release 1.1's RTL synthesized with the same settings
+# (commit 3ccc222, run record area-recovery): at least 10% below it
+SYNTH_AREA_BASELINE = 1196275
+SYNTH_AREA_CUT      = 10
+
 .PHONY: synth_area
 synth_area: $(BUILD)/search/1_synth.v $(BUILD)/tukuche/1_synth.v
-	@for level in search tukuche; do \
-	   echo "$$level:"; \
-	   $(PYTHON) scripts/synth_area.py --netlist $(BUILD)/$$level/1_synth.v --lib $(CELL_SLOW) \
-	     --json $(BUILD)/$$level/reports/synth_area.json || exit 1; \
-	 done
+	@$(PYTHON) scripts/synth_area.py --netlist $(BUILD)/search/1_synth.v --netlist $(BUILD)/tukuche/1_synth.v \
+	   --lib $(CELL_SLOW) --baseline $(SYNTH_AREA_BASELINE) --cut $(SYNTH_AREA_CUT) --json $(BUILD)/synth_area.json
 
 # ============================================================================
 # Content stamps
@@ -325,7 +326,7 @@ clean:
 # Every step runs, each logs to $(SIGNOFF_LOGS)/STEP.log and adds its result
 # to steps.txt there; the target fails if any step did.
 SIGNOFF_CHIP = tukuche
-SIGNOFF_STEPS = layout signoff-search signoff-$(SIGNOFF_CHIP) keepout adc-supply-em adc-supply-net tm2 ir-split \
+SIGNOFF_STEPS = layout signoff-search signoff-$(SIGNOFF_CHIP) synth-area keepout adc-supply-em adc-supply-net tm2 ir-split \
                 utilization clocks flat-func-slow flat-func-typical flat-func-fast flat-shift-slow flat-shift-typical \
                 flat-shift-fast port-func-slow port-func-typical port-func-fast port-shift-slow port-shift-typical \
                 port-shift-fast scan-shift startup pad-list handoff unit breaks
@@ -375,6 +376,7 @@ signoff:
 	$(call signoff_step,layout,$(MAKE) --no-print-directory $(SIGNOFF_LAYOUT))
 	$(call signoff_step,signoff-search,signoff run signoff/search.toml -j $(THREADS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,signoff-$(SIGNOFF_CHIP),signoff run signoff/$(SIGNOFF_CHIP).toml -j $(THREADS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,synth-area,$(MAKE) --no-print-directory synth_area)
 	$(call signoff_step,keepout,$(PYTHON) scripts/check_keepout.py --def $(FINAL_CHIP).def --gds $(FINAL_CHIP).gds --build $(BUILD))
 	$(call signoff_step,adc-supply-em,$(PYTHON) scripts/check_adc_supply_em.py --def $(FINAL_CHIP).def --build $(BUILD))
 	$(call signoff_step,adc-supply-net,$(PYTHON) scripts/check_adc_supply_net.py --def $(FINAL_CHIP).def --lvs $(CHIP_SIGNOFF)/lvs --build $(BUILD))

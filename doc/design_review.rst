@@ -14,7 +14,8 @@ The plan was reviewed against the requirements by readers who had no part in
 it. Each reader worked concrete cases through the plan and reported only
 faults that a failing case shows. A second review of the plan added rows S1 to
 S4. Rows E1 to E3 are faults found in the plan of ECO 1 (release 1.1, the
-capture break of the Tukuche-PS Interface Description, section 3.4). Each row
+capture break of the Tukuche-PS Interface Description, section 3.4). Rows A1
+to A5 are faults found in the plan of the area recovery (release 2.0). Each row
 below gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. The status column says
 whether that test exists and has been run, and is updated with each landing.
@@ -250,3 +251,66 @@ The findings are listed in the following table.
      - passed: derivation check, worst case 8 tags, fails with a region of
        7; bench runs break_states, break_extend and break_pause, whose pause
        case fails with a region one tag short (tests/cases/chip)
+   * - A1
+     - high
+     - A lane with eight multipliers needs two clocks before bin 0's sums, so
+       bin 0 leaves the lane one clock later. Every detection, SRAM write
+       slot and lane clock enable moves by a clock, and at the chip level
+       that clock decides whether a detection that meets a context leaving
+       its PSDU is ignored, the despreader's lag test, and whether a
+       detection is raised before a SEARCH reset that acts on that clock.
+     - Every changed unit keeps release 1.1's behaviour at its ports on every
+       clock. The lane's latency at the partition's ports stays 5 clocks.
+     - Clock-for-clock comparison of the partition's det\_ and sts\_ outputs
+       and the channelizer's sample stream between release 1.1's RTL and
+       release 2.0's over the chip bench's runs (``make compare``), zero
+       differences, seen to fail on a one-clock shift; lockstep unit benches
+       of each changed unit against release 1.1's.
+     - open
+   * - A2
+     - high
+     - With the bins of one task split over the two accumulator SRAMs, a
+       rule "lower bin wins on equal metrics" with no phase limit lets a
+       later phase's bin 2 replace an earlier phase's bin 5 of equal metric
+       in the dwell's last symbol. Release 1.1 keeps the earlier one, so the
+       despreader would start half a chip later and de-rotate 150 kHz off.
+     - The peak detector keeps release 1.1's choice exactly. A later task
+       replaces the maximum only on a greater metric, and within one task the
+       lower bin wins on an equal metric.
+     - Directed partition unit cases with equal metrics across two phases and
+       across the two SRAM words of one phase, against the model.
+     - open
+   * - A3
+     - high
+     - A die goal of 8% assumes a core sized from synthesis area. Sized from
+       the routed cells at 52% flat, as release 1.0 was, a 10% area cut gives
+       a core of about 1,926 um and a die of about 2,686 um with release
+       1.x's margins, 4.7% below release 1.1.
+     - The core is sized from the routed cells with the growth that the runs
+       measure. The die goal is 5% (a side of 2,682 um or less), and the
+       margins are derived from the kit's rules side by side.
+     - Outline derivation at the RTL freeze in the run record; the
+       utilization step of ``make signoff`` at 52% flat or less on the routed
+       chip.
+     - open
+   * - A4
+     - medium
+     - The ADC's south keep-out takes 30 um of the 60 um south ring band.
+       Cutting every band by about 24 um leaves about 6 um for the TopMetal1
+       and TopMetal2 ring on the south side, too narrow for two wide
+       TopMetal2 lines at the 5 um spacing of rule TM2.bR.
+     - Each side's margin is derived on its own, the south side with the
+       keep-out in it.
+     - Floorplan check, and the TM2.bR and keep-out steps of ``make
+       signoff`` on the new outline.
+     - open
+   * - A5
+     - medium
+     - At LANES = 2 (seven bins) one bin has no mirror and still needs two
+       clocks on eight multipliers, so two lanes deliver 30 M tasks/s
+       against 32 M needed, and the task queue overflows within a symbol.
+     - The partition supports LANES = 3 and 4 with eight bins only.
+       LANES = 2 stops elaboration with a message.
+     - Unit case that elaborates the partition at LANES = 2 and expects the
+       message; the partition's unit bench at LANES = 3 and 4.
+     - open

@@ -8,8 +8,11 @@ swaps is counted at the area of its scan twin, as it stands after scan
 insertion.  Flops are also counted by the unit that their register name
 names (the first level of the instance path).
 
+With --baseline and --cut it also judges the total of every netlist given
+against a goal: the total must lie at least CUT percent below BASELINE.
+
 It fails on a netlist with no cells, on a cell that the Liberty does not
-list, and on an instance line that it cannot read.
+list, on an instance line that it cannot read, and on a missed goal.
 """
 
 import argparse
@@ -70,28 +73,20 @@ def unit_of(name):
     return first if first.startswith("u_") else "(top)"
 
 
-def main():
-    ap = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    ap.add_argument("--netlist", required=True)
-    ap.add_argument("--lib", required=True, help="the cell Liberty (any corner: areas are equal)")
-    ap.add_argument("--json", help="write the figures to this file")
-    ap.add_argument("--units", action="store_true", help="print the flops of each unit")
-    args = ap.parse_args()
-
-    areas = liberty_areas(args.lib)
+def measure(netlist, areas):
     total = 0.0
     flops = 0
     flop_area = 0.0
     cells = 0
     left_out = defaultdict(int)
     unit_flops = defaultdict(int)
-    for cell, inst in instances(args.netlist):
+    for cell, inst in instances(netlist):
         if LEFT_OUT.match(cell):
             left_out[cell] += 1
             continue
         master = SCAN_TWIN.get(cell, cell)
         if master not in areas:
-            raise SystemExit(f"synth_area: {inst}: cell {cell} is not in {args.lib}")
+            raise SystemExit(f"synth_area: {inst}: cell {cell} is not in the Liberty")
         cells += 1
         total += areas[master]
         if cell in SCAN_TWIN:
@@ -99,19 +94,51 @@ def main():
             flop_area += areas[master]
             unit_flops[unit_of(inst)] += 1
     if cells == 0:
-        raise SystemExit(f"synth_area: no standard cells in {args.netlist}")
+        raise SystemExit(f"synth_area: no standard cells in {netlist}")
+    return {"netlist": netlist, "cells": cells, "area_um2": round(total, 3), "flops": flops,
+            "flop_area_um2": round(flop_area, 3), "left_out": dict(left_out), "unit_flops": dict(unit_flops)}
 
-    print(f"standard cells {cells}, area after scan {total:.1f} um2")
-    print(f"flops {flops} at {flop_area:.1f} um2, other cells {total - flop_area:.1f} um2")
-    for cell, n in sorted(left_out.items()):
-        print(f"left out: {n} x {cell}")
-    if args.units:
-        for unit, n in sorted(unit_flops.items(), key=lambda kv: -kv[1]):
-            print(f"flops {unit:28s} {n:6d}")
+
+def main():
+    ap = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    ap.add_argument("--netlist", required=True, action="append")
+    ap.add_argument("--lib", required=True, help="the cell Liberty (any corner: areas are equal)")
+    ap.add_argument("--json", help="write the figures to this file")
+    ap.add_argument("--units", action="store_true", help="print the flops of each unit")
+    ap.add_argument("--baseline", type=float, help="area of the baseline in um2")
+    ap.add_argument("--cut", type=float, help="least cut below the baseline in percent")
+    args = ap.parse_args()
+    if (args.baseline is None) != (args.cut is None):
+        raise SystemExit("synth_area: --baseline and --cut go together")
+
+    areas = liberty_areas(args.lib)
+    results = [measure(netlist, areas) for netlist in args.netlist]
+    for r in results:
+        print(f"{r['netlist']}: standard cells {r['cells']}, area after scan {r['area_um2']:.1f} um2")
+        print(f"  flops {r['flops']} at {r['flop_area_um2']:.1f} um2, other cells {r['area_um2'] - r['flop_area_um2']:.1f} um2")
+        for cell, n in sorted(r["left_out"].items()):
+            print(f"  left out: {n} x {cell}")
+        if args.units:
+            for unit, n in sorted(r["unit_flops"].items(), key=lambda kv: -kv[1]):
+                print(f"  flops {unit:28s} {n:6d}")
+    total = sum(r["area_um2"] for r in results)
+    summary = {"levels": results, "total_um2": round(total, 3)}
+    verdict = 0
+    if len(results) > 1:
+        print(f"total {total:.1f} um2")
+    if args.baseline is not None:
+        limit = args.baseline * (1.0 - args.cut / 100.0)
+        cut = 100.0 * (1.0 - total / args.baseline)
+        summary.update({"baseline_um2": args.baseline, "limit_um2": round(limit, 3), "cut_pct": round(cut, 2)})
+        if total <= limit:
+            print(f"synth_area: pass, {cut:.2f}% below the baseline of {args.baseline:.0f} um2 (goal {args.cut:g}%, at most {limit:.0f} um2)")
+        else:
+            print(f"synth_area: FAIL, {cut:.2f}% below the baseline of {args.baseline:.0f} um2 (goal {args.cut:g}%, at most {limit:.0f} um2)")
+            verdict = 1
     if args.json:
         with open(args.json, "w") as out:
-            json.dump({"cells": cells, "area_um2": round(total, 3), "flops": flops,
-                       "flop_area_um2": round(flop_area, 3), "unit_flops": unit_flops}, out, indent=1)
+            json.dump(summary, out, indent=1)
+    return verdict
 
 
 if __name__ == "__main__":
