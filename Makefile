@@ -54,6 +54,8 @@ export DONT_USE
 include tools/tools.mk
 include views/views.mk
 include tests/unit/unit.mk
+include tests/unit/lane_lockstep.mk
+include tests/unit/channelizer_lockstep.mk
 
 # ============================================================================
 # Levels

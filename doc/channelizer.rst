@@ -265,20 +265,23 @@ next one. The schedule of one frame is given in the following table.
 Frame clock      Action
 ================ =============================================================
 0, 2, ... 14     Pop slot s = clock / 2 into the word history
-1 ... 16         Branch operands, slot (clock - 1) / 2, I on odd, Q on even
-5 ... 20         Branch values u_s leave the filter, I then Q
-15, 17, 19, 21   Butterflies of pairs 0 to 3
-16 ... 23        Rotator passes, pair (clock - 16) / 2, parity 0 then 1
-26 ... 41        Channel terms of Y_k read, I on clock 26 + 2k, Q on 27 + 2k
+1 ... 16         Branch products and sum, slot (clock - 1) / 2, I on odd, Q on even
+2 ... 17         Branch values u_s stored by slot, I then Q
+22 ... 29        Butterflies, pair (clock - 22) / 2, parity 0 then 1
+23 ... 30        Rotator passes into twiddled value clock - 23
+31 ... 46        Channel terms of Y_k read, I on clock 31 + 2k, Q on 32 + 2k
+32 ... 47        Resampler products of channel k, I on 32 + 2k, Q on 33 + 2k
 35 + 2k          ``smp_valid`` for channel k (k = 0 to 7)
 ================ =============================================================
 
 Every stage uses its resources for at most 16 clocks of a frame, so
-consecutive frames never meet in a stage. The closest approach is between
-the output sum of one frame and the twiddled values of the next: channel 7
-reads the parity 1 values up to clock 41, and a next frame that starts at
-clock 23 overwrites the first of them at the end of its clock 19 (clock 42).
-The unit test runs with back-to-back frames.
+consecutive frames never meet in a stage. Two stores are read by one frame
+while the next one writes them. The butterflies read pair p at clocks
+22 + 2p and 23 + 2p, and a next frame that starts at clock 23 stores slot p
+at the end of its clock 2 + 2p (clock 25 + 2p). Channel 7 reads the parity 1
+twiddled values up to clock 46, and the next frame overwrites the first of
+them at the end of its clock 24 (clock 47). The unit test runs with
+back-to-back frames.
 
 Because a frame needs at most 23 clocks and the ADC delivers 8 words in
 24 clocks at nominal rate (``core_clk`` / 3), the channelizer keeps up with
@@ -325,7 +328,9 @@ The word and channel histories (1,348 flops) have no reset. Each history
 counts the entries shifted in since reset, and a tap reads as zero until an
 entry taken after reset has reached it. The start-up therefore equals that
 of section 3, in which words and channel values before the first are zero,
-whatever the histories held before reset.
+whatever the histories held before reset. The other registers without reset
+(branch values, twiddled values and the stage registers of section 8) are
+always written in a frame before that frame reads them.
 
 8. Implementation
 =================
@@ -336,27 +341,70 @@ The modules are listed in the following table.
 Module                       Contents
 ============================ ====================================================
 ``channelizer``              Frame sequencer and FIFO pop
-``polyphase_filter``         41-word history, six 12 x 10 multipliers, sum
+``polyphase_filter``         41-word history, six branch multipliers, sum
 ``polyphase_coefficients``   Branch coefficient ROM (generated)
-``channel_dft``              Butterflies, twiddled values, output sum
-``twiddle_rotator``          Constant rotator, two stages
-``resampler``                24-entry channel history, four 11 x 8 multipliers
+``channel_dft``              Branch values, butterflies, twiddled values, output sum
+``twiddle_rotator``          Constant rotator, one pass without registers
+``resampler``                24-entry channel history, four multipliers
 ``resampler_coefficients``   Resampler coefficient ROM (generated)
 ============================ ====================================================
 
 The word history is a shift register that moves on each pop, with taps
 eight words apart, so slot s of the last six frames is at taps 0, 8, ... 40
-in the two clocks after its pop. The channel history works the same way
-with taps 7, 15 and 23. Each multiplier has a stage of its own, with
-registered operands before it. A branch multiplier forms the products of
-the upper six coefficient bits (signed) and of the lower six (unsigned) apart,
-and the branch sum takes two stages: two partial sums of three products,
-then their total. The DFT decodes its schedule from the frame clock into
-registers a clock ahead, feeds the rotator from flops, and registers the
-turned terms of each channel value before their sum. The resampler
-registers its sum before the output saturation. No stage holds more than
-one multiplier or one multi-operand sum, which leaves room for the wires of
-a unit that is placed on both sides of the ADC.
+in the two clocks after its pop. The six branch multipliers take their words
+straight from the taps, and the sum of the six products and the rounding
+constant is shifted and registered in the same clock. Each multiplier is as
+wide as the largest coefficient of its tap over the eight slots needs, and
+so is each resampler multiplier over the eight coefficient sets, as given in
+the following table.
+
+=================== ============= ================ ==========
+Taps                Largest value Coefficient bits Multiplier
+=================== ============= ================ ==========
+Branch 0 and 5      39            7                10 x 7
+Branch 1 and 4      258           10               10 x 10
+Branch 2 and 3      1924          12               10 x 12
+Resampler 0 and 3   8             5                11 x 5
+Resampler 1 and 2   98            8                11 x 8
+=================== ============= ================ ==========
+
+Both coefficient ROMs are read at all eight addresses, and a one-hot register
+of the address (the slot of the next clock, or the frame phase and parity)
+picks the coefficients, which keeps the ROMs' decode off the multipliers'
+paths. A history tap that is not yet filled clears its coefficient rather
+than its word, for the same reason.
+
+The transform stores all eight branch values of a frame, so that its
+butterflies run after the frame's last clock, when every value is in. A
+butterfly register feeds the rotator, whose rounded pass is written straight
+into the twiddled values. The output sum of the four turned terms is
+registered as the channel value. The resampler registers its sum after the
+shift and saturates it in the next clock. Its channel history works as the
+word history does, with taps 7, 15 and 23 a frame apart, and keeps the
+real and imaginary parts in two columns, each shifted at the end of its own
+part's clock. Each stage therefore ends in a register and holds one sum of
+products or one multi-operand sum at most, which synthesis builds as one
+adder tree. The branch value and the channel value are the only words that
+pass between the modules, one a clock, so the filter can be placed apart from
+the transform and the resampler.
+
+The registers of the datapath are listed in the following table.
+
+========================================== ====== ===========================================
+Register                                   Bits   Contents
+========================================== ====== ===========================================
+``u_filter.history``                       820    Word history, 41 words
+``u_filter.slot_select``                   8      Slot of the branch products, one-hot
+``u_filter.branch_value``                  13     Branch value u, one part a clock
+``u_dft.slot_real``, ``_imag``             208    Branch values of the frame, by slot
+``u_dft.pass_real``, ``_imag``             28     Butterfly, the rotator's operand
+``u_dft.twiddled_real``, ``_imag``         240    Twiddled values, by pair and parity
+``u_dft.channel_value``                    11     Channel value Y, one part a clock
+``u_resampler.history_real``, ``_imag``    528    Channel history, 24 entries of two parts
+``u_resampler.set_select``                 8      Coefficient set, one-hot
+``u_resampler.scaled``                     12     Resampler sum after the shift
+``u_resampler.result_real``                8      Real part of the sample, held a clock
+========================================== ====== ===========================================
 
 9. Verification
 ===============
@@ -383,3 +431,26 @@ edge       24.038 ns        4% fast, frames back to back
 The nominal run is repeated with the simulator's random start-up values in
 every flop without reset (three seeds), which checks that the unreset
 histories read as zero until they are filled.
+
+The lockstep testbench (``tests/unit/channelizer_lockstep_tb.sv``, make
+target ``channelizer-lockstep``) runs the channelizer of release 1.1, read
+from its commit at build time with its modules renamed, beside this one.
+Both take the same FIFO model, and ``fifo_rd`` and every ``smp_`` output
+must be equal on every clock. The ADC words come in segments of 40,000
+clocks, each at one of the four rates above and with one kind of word:
+random words, extreme words (-512, -511, -1, 0, 1 and 511 in each part),
+words that drive the branch sums to their bounds, up to three tones near
+the channel centres with noise, or a mix of these. A segment may also hold a
+reset of both channelizers and the FIFO, a capture reset of the FIFO alone
+(pops at a count of 0 then take a stale word) or a pause of the ADC words.
+A run passes with no difference over at least 2,000,000 clocks. It also
+fails when it saw no saturated sample, no pop at a count of 0, no
+back-to-back frames, or no event of one of the three kinds. The runs are given in the following
+table.
+
+========== ============== ==============================================
+Run        Clocks         Start-up values of the unreset flops
+========== ============== ==============================================
+zero       2,500,000      Zero
+random     2,500,000      Random (the simulator's seed 2)
+========== ============== ==============================================

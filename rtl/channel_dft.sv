@@ -17,10 +17,7 @@ module channel_dft (
     output logic signed [10:0] channel_value
 );
 
-    localparam int FIRST_BUTTERFLY = 14;
-    localparam int LAST_BUTTERFLY = 20;
-    localparam int FIRST_PASS = 15;
-    localparam int LAST_PASS = 22;
+    localparam int FIRST_BUTTERFLY = 22;
     localparam int SHIFT = 4;
     localparam int LIMIT = 1023;
 
@@ -29,63 +26,60 @@ module channel_dft (
     localparam logic [1:0] MODE_PLUS = 2'd2;
     localparam logic [1:0] MODE_HALF = 2'd3;
 
-    // lower branches 0 to 3
-    logic signed [12:0] lower_real [4];
-    logic signed [12:0] lower_imag [4];
+    // branch values of the frame, by slot
+    logic signed [12:0] slot_real [8];
+    logic signed [12:0] slot_imag [8];
 
     always_ff @(posedge clk) begin
-        for (int s = 0; s < 4; s++) begin
-            if (branch_valid && !branch_imag && branch_slot == 3'(s)) begin
-                lower_real[s] <= branch_value;
-            end
-            if (branch_valid && branch_imag && branch_slot == 3'(s)) begin
-                lower_imag[s] <= branch_value;
-            end
+        if (branch_valid && !branch_imag) begin
+            slot_real[branch_slot] <= branch_value;
+        end
+        if (branch_valid && branch_imag) begin
+            slot_imag[branch_slot] <= branch_value;
         end
     end
 
-    // latest upper branch 4 to 7
-    logic signed [12:0] upper_real;
-    logic signed [12:0] upper_imag;
-
-    always_ff @(posedge clk) begin
-        if (branch_valid && !branch_imag && branch_slot[2]) begin
-            upper_real <= branch_value;
-        end
-        if (branch_valid && branch_imag && branch_slot[2]) begin
-            upper_imag <= branch_value;
-        end
-    end
-
-    // Frame schedule, decoded from the frame clock and registered, so every
-    // step below comes one clock after the frame clock named in its constant.
-    // That matches the filter's two-stage sum and keeps the decode off the
-    // rotator's operand path.
-    logic       butterfly_load;
-    logic [1:0] butterfly_pair;
-    logic       pass_valid;
-    logic [2:0] pass_index;
-    logic [1:0] pass_mode;
-    logic [4:0] butterfly_offset;
-    logic [4:0] pass_offset;
-
-    assign butterfly_offset = frame_clock - 5'(FIRST_BUTTERFLY);
-    assign pass_offset = frame_clock - 5'(FIRST_PASS);
+    // butterfly sequence, one pass a clock from frame clock 22, step = {pair, parity}
+    // The passes start once every branch value of the frame is stored, and
+    // read pair 0 for the last time before the next frame writes slot 0.
+    logic       butterfly_busy;
+    logic [2:0] butterfly_step;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            butterfly_load <= 1'b0;
-            pass_valid <= 1'b0;
-        end else begin
-            butterfly_load <= frame_busy && !butterfly_offset[0] && frame_clock >= 5'(FIRST_BUTTERFLY) && frame_clock <= 5'(LAST_BUTTERFLY);
-            pass_valid <= frame_busy && frame_clock >= 5'(FIRST_PASS) && frame_clock <= 5'(LAST_PASS);
+            butterfly_busy <= 1'b0;
+            butterfly_step <= 3'd0;
+        end else if (frame_busy && frame_clock == 5'(FIRST_BUTTERFLY - 1)) begin
+            butterfly_busy <= 1'b1;
+            butterfly_step <= 3'd0;
+        end else if (butterfly_busy) begin
+            butterfly_busy <= butterfly_step != 3'd7;
+            butterfly_step <= butterfly_step + 3'd1;
         end
     end
 
+    // first butterfly, upper branch times -j (parity 0) or +j (parity 1)
+    logic [2:0] lower_slot;
+    logic [2:0] upper_slot;
+
+    assign lower_slot = {1'b0, butterfly_step[2:1]};
+    assign upper_slot = {1'b1, butterfly_step[2:1]};
+
+    logic               pass_valid;
+    logic [2:0]         pass_index;
+    logic [1:0]         pass_mode;
+    logic signed [13:0] pass_real;
+    logic signed [13:0] pass_imag;
+
     always_ff @(posedge clk) begin
-        butterfly_pair <= butterfly_offset[2:1];
-        pass_index <= pass_offset[2:0];
-        case (pass_offset[2:0])
+        if (butterfly_step[0]) begin
+            pass_real <= 14'(slot_real[lower_slot]) - 14'(slot_imag[upper_slot]);
+            pass_imag <= 14'(slot_imag[lower_slot]) + 14'(slot_real[upper_slot]);
+        end else begin
+            pass_real <= 14'(slot_real[lower_slot]) + 14'(slot_imag[upper_slot]);
+            pass_imag <= 14'(slot_imag[lower_slot]) - 14'(slot_real[upper_slot]);
+        end
+        case (butterfly_step)
             3'd2: pass_mode <= MODE_MINUS;
             3'd3: pass_mode <= MODE_PLUS;
             3'd4: pass_mode <= MODE_HALF;
@@ -94,47 +88,27 @@ module channel_dft (
             3'd7: pass_mode <= MODE_MINUS;
             default: pass_mode <= MODE_NONE;
         endcase
+        pass_index <= butterfly_step;
     end
 
-    // first butterfly, upper branch times -j (even) or +j (odd)
-    // The last pair waits two clocks for the rotator, so it is formed from the held
-    // branch 7 value rather than on its arrival. The even value goes to the
-    // rotator at once and the odd one in the next clock, so the rotator's
-    // operands come straight from flops.
-    logic signed [13:0] pass_real;
-    logic signed [13:0] pass_imag;
-    logic signed [13:0] odd_real;
-    logic signed [13:0] odd_imag;
-
-    always_ff @(posedge clk) begin
-        if (butterfly_load) begin
-            pass_real <= 14'(lower_real[butterfly_pair]) + 14'(upper_imag);
-            pass_imag <= 14'(lower_imag[butterfly_pair]) - 14'(upper_real);
-            odd_real <= 14'(lower_real[butterfly_pair]) - 14'(upper_imag);
-            odd_imag <= 14'(lower_imag[butterfly_pair]) + 14'(upper_real);
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_valid <= 1'b0;
         end else begin
-            pass_real <= odd_real;
-            pass_imag <= odd_imag;
+            pass_valid <= butterfly_busy;
         end
     end
 
-    logic               rotated_valid;
-    logic [2:0]         rotated_index;
+    // rotator pass, rounded into the twiddled values
     logic signed [14:0] rotated_real;
     logic signed [14:0] rotated_imag;
 
     twiddle_rotator u_rotator (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .in_valid  (pass_valid),
-        .mode      (pass_mode),
-        .in_index  (pass_index),
-        .in_real   (pass_real),
-        .in_imag   (pass_imag),
-        .out_valid (rotated_valid),
-        .out_index (rotated_index),
-        .out_real  (rotated_real),
-        .out_imag  (rotated_imag)
+        .mode     (pass_mode),
+        .in_real  (pass_real),
+        .in_imag  (pass_imag),
+        .out_real (rotated_real),
+        .out_imag (rotated_imag)
     );
 
     // twiddled values, index = {pair, parity}
@@ -142,13 +116,13 @@ module channel_dft (
     logic signed [14:0] twiddled_imag [8];
 
     always_ff @(posedge clk) begin
-        if (rotated_valid) begin
-            twiddled_real[rotated_index] <= rotated_real;
-            twiddled_imag[rotated_index] <= rotated_imag;
+        if (pass_valid) begin
+            twiddled_real[pass_index] <= rotated_real;
+            twiddled_imag[pass_index] <= rotated_imag;
         end
     end
 
-    // output sequencer, two clocks a channel
+    // output sequencer, two clocks a channel from frame clock 31
     logic       output_busy;
     logic [3:0] output_step;
 
@@ -156,7 +130,7 @@ module channel_dft (
         if (!rst_n) begin
             output_busy <= 1'b0;
             output_step <= 4'd0;
-        end else if (rotated_valid && rotated_index == 3'd7) begin
+        end else if (pass_valid && pass_index == 3'd7) begin
             output_busy <= 1'b1;
             output_step <= 4'd0;
         end else if (output_busy) begin
@@ -200,33 +174,11 @@ module channel_dft (
         end
     end
 
-    // turned terms, registered
-    logic signed [16:0] term_value [4];
-    logic               term_valid;
-    logic               term_imag;
-    logic [2:0]         term_channel;
-
-    always_ff @(posedge clk) begin
-        for (int p = 0; p < 4; p++) begin
-            term_value[p] <= term[p];
-        end
-        term_imag <= imag_part;
-        term_channel <= channel;
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            term_valid <= 1'b0;
-        end else begin
-            term_valid <= output_busy;
-        end
-    end
-
     // output sum, scale and saturate
     logic signed [16:0] total;
     logic signed [12:0] scaled;
 
-    assign total = 17'sd8 + term_value[0] + term_value[1] + term_value[2] + term_value[3];
+    assign total = 17'sd8 + term[0] + term[1] + term[2] + term[3];
     assign scaled = 13'(total >>> SHIFT);
 
     always_ff @(posedge clk) begin
@@ -237,15 +189,15 @@ module channel_dft (
         end else begin
             channel_value <= 11'(scaled);
         end
-        channel_imag <= term_imag;
-        channel_index <= term_channel;
+        channel_imag <= imag_part;
+        channel_index <= channel;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             channel_valid <= 1'b0;
         end else begin
-            channel_valid <= term_valid;
+            channel_valid <= output_busy;
         end
     end
 

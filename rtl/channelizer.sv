@@ -44,13 +44,19 @@ module channelizer (
     assign fifo_rd = frame_busy && !frame_clock[0] && frame_clock <= 5'(LAST_POP);
 
     // branch filter schedule
+    // The part is registered from the previous frame clock, clock - 1, so that
+    // the multipliers' operand selects start from a flop. The slot of the
+    // next clock goes to the filter, which registers it with its coefficients.
     logic       operand_valid;
     logic       operand_imag;
-    logic [2:0] operand_slot;
+    logic [2:0] next_slot;
 
     assign operand_valid = frame_busy && frame_clock != 5'd0 && frame_clock <= 5'(LAST_OPERAND);
-    assign operand_imag = !frame_clock[0];
-    assign operand_slot = 3'((frame_clock - 5'd1) >> 1);
+    assign next_slot = frame_clock[3:1];
+
+    always_ff @(posedge clk) begin
+        operand_imag <= frame_clock[0];
+    end
 
     // datapath
     logic               branch_valid;
@@ -65,7 +71,7 @@ module channelizer (
         .word          (fifo_rdata),
         .operand_valid (operand_valid),
         .operand_imag  (operand_imag),
-        .operand_slot  (operand_slot),
+        .next_slot     (next_slot),
         .branch_valid  (branch_valid),
         .branch_imag   (branch_imag),
         .branch_slot   (branch_slot),

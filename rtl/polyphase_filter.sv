@@ -9,7 +9,7 @@ module polyphase_filter (
     input  logic [19:0]        word,
     input  logic               operand_valid,
     input  logic               operand_imag,
-    input  logic [2:0]         operand_slot,
+    input  logic [2:0]         next_slot,
     output logic               branch_valid,
     output logic               branch_imag,
     output logic [2:0]         branch_slot,
@@ -19,6 +19,11 @@ module polyphase_filter (
     localparam int TAPS = 6;
     localparam int DEPTH = 41;
     localparam int SHIFT = 9;
+
+    // Coefficient bits that each tap needs over the eight slots (largest
+    // magnitudes 39, 258 and 1924), so the multipliers are 10 x 7, 10 x 10
+    // and 10 x 12.
+    localparam int COEFFICIENT_BITS [TAPS] = '{7, 10, 12, 12, 10, 7};
 
     // word history, newest at 0
     // Taps sit eight words apart, so the same slot of the last six frames is read
@@ -56,114 +61,91 @@ module polyphase_filter (
     end
 
     // coefficients
-    logic [5:0][11:0] coefficient;
-
-    polyphase_coefficients u_coefficients (
-        .slot        (operand_slot),
-        .coefficient (coefficient)
-    );
-
-    // operand stage
-    logic signed [9:0]  data_operand [TAPS];
+    // The table is read at all eight slots, and a one-hot register of the
+    // next clock's slot picks one, which keeps the table's decode off the
+    // multipliers' path.
+    logic [5:0][11:0]   slot_coefficient [8];
+    logic [7:0]         slot_select;
     logic signed [11:0] coefficient_operand [TAPS];
-    logic               operand_valid_d;
-    logic               operand_imag_d;
-    logic [2:0]         operand_slot_d;
+
+    for (genvar s = 0; s < 8; s++) begin : g_table
+        polyphase_coefficients u_coefficients (
+            .slot        (3'(s)),
+            .coefficient (slot_coefficient[s])
+        );
+    end
 
     always_ff @(posedge clk) begin
-        for (int t = 0; t < TAPS; t++) begin
-            if (!tap_filled[t]) begin
-                data_operand[t] <= 10'd0;
-            end else if (operand_imag) begin
-                data_operand[t] <= history[8 * t][9:0];
-            end else begin
-                data_operand[t] <= history[8 * t][19:10];
+        for (int s = 0; s < 8; s++) begin
+            slot_select[s] <= next_slot == 3'(s);
+        end
+    end
+
+    // An empty tap clears its coefficient rather than its word, which keeps
+    // the gate off the word's path into the multiplier.
+    for (genvar t = 0; t < TAPS; t++) begin : g_coefficient
+        logic signed [COEFFICIENT_BITS[t]-1:0] picked;
+
+        always_comb begin
+            picked = '0;
+            for (int s = 0; s < 8; s++) begin
+                if (slot_select[s]) begin
+                    picked = picked | slot_coefficient[s][t][COEFFICIENT_BITS[t]-1:0];
+                end
             end
-            coefficient_operand[t] <= coefficient[t];
         end
-        operand_imag_d <= operand_imag;
-        operand_slot_d <= operand_slot;
+
+        assign coefficient_operand[t] = tap_filled[t] ? 12'(picked) : 12'd0;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            operand_valid_d <= 1'b0;
-        end else begin
-            operand_valid_d <= operand_valid;
-        end
-    end
-
-    // product stage, each product as two halves of the coefficient
-    // A 10 x 12 multiplier fills the period before any wire is added, so the
-    // upper six coefficient bits (signed) and the lower six (unsigned) are
-    // multiplied apart and their products meet in the partial sums.
-    logic signed [15:0] product_high [TAPS];
-    logic signed [15:0] product_low [TAPS];
-    logic               product_valid;
-    logic               product_imag;
-    logic [2:0]         product_slot;
-
-    always_ff @(posedge clk) begin
-        for (int t = 0; t < TAPS; t++) begin
-            product_high[t] <= data_operand[t] * $signed(coefficient_operand[t][11:6]);
-            product_low[t] <= data_operand[t] * $signed({1'b0, coefficient_operand[t][5:0]});
-        end
-        product_imag <= operand_imag_d;
-        product_slot <= operand_slot_d;
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            product_valid <= 1'b0;
-        end else begin
-            product_valid <= operand_valid_d;
-        end
-    end
-
-    // two partial sums of three products, rounding constant in the first
-    logic signed [23:0] product [TAPS];
-    logic signed [23:0] partial [2];
-    logic               partial_valid;
-    logic               partial_imag;
-    logic [2:0]         partial_slot;
+    // words, straight from the history taps
+    logic signed [9:0] data_operand [TAPS];
 
     always_comb begin
         for (int t = 0; t < TAPS; t++) begin
-            product[t] = (24'(product_high[t]) <<< 6) + 24'(product_low[t]);
+            if (operand_imag) begin
+                data_operand[t] = history[8 * t][9:0];
+            end else begin
+                data_operand[t] = history[8 * t][19:10];
+            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        partial[0] <= 24'sd256 + product[0] + product[1] + product[2];
-        partial[1] <= product[3] + product[4] + product[5];
-        partial_imag <= product_imag;
-        partial_slot <= product_slot;
-    end
+    // products and branch sum, rounding constant included
+    logic signed [21:0] product [TAPS];
+    logic signed [21:0] total;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            partial_valid <= 1'b0;
-        end else begin
-            partial_valid <= product_valid;
+    always_comb begin
+        for (int t = 0; t < TAPS; t++) begin
+            product[t] = data_operand[t] * coefficient_operand[t];
         end
     end
 
-    // total and scale
-    logic signed [23:0] total;
+    assign total = 22'sd256 + product[0] + product[1] + product[2] + product[3] + product[4] + product[5];
 
-    assign total = partial[0] + partial[1];
+    // branch value, registered
+    logic [2:0] slot;
+
+    always_comb begin
+        slot = 3'd0;
+        for (int s = 0; s < 8; s++) begin
+            if (slot_select[s]) begin
+                slot = slot | 3'(s);
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         branch_value <= 13'(total >>> SHIFT);
-        branch_imag <= partial_imag;
-        branch_slot <= partial_slot;
+        branch_imag <= operand_imag;
+        branch_slot <= slot;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             branch_valid <= 1'b0;
         end else begin
-            branch_valid <= partial_valid;
+            branch_valid <= operand_valid;
         end
     end
 

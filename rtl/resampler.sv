@@ -20,56 +20,40 @@ module resampler (
     localparam int DEPTH = 24;
     localparam int SHIFT = 9;
 
-    // current channel value, held for its real and imaginary products
-    logic signed [10:0] current_real;
-    logic signed [10:0] current_imag;
-    logic signed [10:0] arriving_real;
-    logic               current_load;
-    logic               current_valid;
-    logic               current_second;
-    logic [2:0]         current_index;
+    // Coefficient bits that each tap needs over the eight sets (largest
+    // magnitudes 8, 98, 98 and 8), so the multipliers are 11 x 5 and 11 x 8.
+    localparam int COEFFICIENT_BITS [TAPS] = '{5, 8, 8, 5};
 
-    assign current_load = channel_valid && channel_imag;
+    // channel history, one entry a channel and frame, newest at 0
+    // Entries 7, 15 and 23 hold the same channel one, two and three frames
+    // back while a part of the channel is filtered. Each part moves in at the
+    // end of its own clock, the real part a clock ahead of the imaginary part,
+    // so no register holds the real part while the imaginary part arrives.
+    logic signed [10:0] history_real [DEPTH];
+    logic signed [10:0] history_imag [DEPTH];
+    logic               history_shift;
+
+    assign history_shift = channel_valid && channel_imag;
 
     always_ff @(posedge clk) begin
         if (channel_valid && !channel_imag) begin
-            arriving_real <= channel_value;
-        end
-        if (current_load) begin
-            current_real <= arriving_real;
-            current_imag <= channel_value;
-            current_index <= channel_index;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            current_valid <= 1'b0;
-            current_second <= 1'b0;
-        end else begin
-            current_valid <= current_load || (current_valid && !current_second);
-            current_second <= current_load ? 1'b0 : current_valid && !current_second;
-        end
-    end
-
-    // channel history, one entry a channel and frame, newest at 0
-    // Entries 7, 15 and 23 hold the same channel one, two and three frames back.
-    logic [21:0] history [DEPTH];
-    logic        history_shift;
-
-    assign history_shift = current_valid && current_second;
-
-    always_ff @(posedge clk) begin
-        if (history_shift) begin
-            history[0] <= {current_real, current_imag};
+            history_real[0] <= channel_value;
             for (int n = 1; n < DEPTH; n++) begin
-                history[n] <= history[n - 1];
+                history_real[n] <= history_real[n - 1];
+            end
+        end
+        if (history_shift) begin
+            history_imag[0] <= channel_value;
+            for (int n = 1; n < DEPTH; n++) begin
+                history_imag[n] <= history_imag[n - 1];
             end
         end
     end
 
     // The history has no reset. A tap reads as zero until a channel value of
     // a frame after reset has reached it, which is the start-up of the model.
+    // The count follows the imaginary part, so a tap of either part turns on
+    // between two channels.
     logic [4:0]      fill;
     logic [TAPS-1:1] tap_filled;
 
@@ -110,94 +94,96 @@ module resampler (
     end
 
     // coefficients, frame sign folded in
-    logic [3:0][7:0] coefficient;
+    // The table is read at all eight sets, and a one-hot register of the set
+    // picks one, which keeps the table's decode off the multipliers' path.
+    // The register follows the frame phase a clock later, still four clocks
+    // before the next frame's first product.
+    logic [3:0][7:0] set_coefficient [8];
+    logic [7:0]      set_select;
 
-    resampler_coefficients u_coefficients (
-        .phase       (phase[1:0]),
-        .parity      (parity),
-        .coefficient (coefficient)
-    );
+    for (genvar n = 0; n < 8; n++) begin : g_table
+        resampler_coefficients u_coefficients (
+            .phase       (2'(n)),
+            .parity      (n >= 4),
+            .coefficient (set_coefficient[n])
+        );
+    end
 
-    // operand stage
+    always_ff @(posedge clk) begin
+        for (int n = 0; n < 8; n++) begin
+            set_select[n] <= {parity, phase[1:0]} == 3'(n);
+        end
+    end
+
+    // operands, the arriving value and the history taps
+    // An empty tap clears its coefficient rather than its value, which keeps
+    // the gate off the value's path into the multiplier.
     logic signed [10:0] data_operand [TAPS];
     logic signed [7:0]  coefficient_operand [TAPS];
-    logic               operand_valid;
-    logic               operand_imag;
-    logic [2:0]         operand_index;
+    logic [TAPS-1:0]    tap_used;
 
-    always_ff @(posedge clk) begin
-        data_operand[0] <= current_second ? current_imag : current_real;
+    assign tap_used = {tap_filled, 1'b1};
+
+    always_comb begin
+        data_operand[0] = channel_value;
         for (int t = 1; t < TAPS; t++) begin
-            if (!tap_filled[t]) begin
-                data_operand[t] <= 11'd0;
-            end else if (current_second) begin
-                data_operand[t] <= history[8 * t - 1][10:0];
+            if (channel_imag) begin
+                data_operand[t] = history_imag[8 * t - 1];
             end else begin
-                data_operand[t] <= history[8 * t - 1][21:11];
+                data_operand[t] = history_real[8 * t - 1];
             end
         end
-        for (int t = 0; t < TAPS; t++) begin
-            coefficient_operand[t] <= coefficient[t];
-        end
-        operand_imag <= current_second;
-        operand_index <= current_index;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            operand_valid <= 1'b0;
-        end else begin
-            operand_valid <= current_valid;
+    for (genvar t = 0; t < TAPS; t++) begin : g_coefficient
+        logic signed [COEFFICIENT_BITS[t]-1:0] picked;
+
+        always_comb begin
+            picked = '0;
+            for (int n = 0; n < 8; n++) begin
+                if (set_select[n]) begin
+                    picked = picked | set_coefficient[n][t][COEFFICIENT_BITS[t]-1:0];
+                end
+            end
         end
+
+        assign coefficient_operand[t] = tap_used[t] ? 8'(picked) : 8'd0;
     end
 
-    // product stage
-    logic signed [18:0] product [TAPS];
-    logic               product_valid;
-    logic               product_imag;
-    logic [2:0]         product_index;
-
-    always_ff @(posedge clk) begin
-        for (int t = 0; t < TAPS; t++) begin
-            product[t] <= data_operand[t] * coefficient_operand[t];
-        end
-        product_imag <= operand_imag;
-        product_index <= operand_index;
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            product_valid <= 1'b0;
-        end else begin
-            product_valid <= operand_valid;
-        end
-    end
-
-    // sum with rounding
+    // products and sum with rounding
+    logic signed [20:0] product [TAPS];
     logic signed [20:0] total;
-    logic               total_valid;
-    logic               total_imag;
-    logic [2:0]         total_index;
+
+    always_comb begin
+        for (int t = 0; t < TAPS; t++) begin
+            product[t] = data_operand[t] * coefficient_operand[t];
+        end
+    end
+
+    assign total = 21'sd256 + product[0] + product[1] + product[2] + product[3];
+
+    // scaled sum, registered
+    logic signed [11:0] scaled;
+    logic               scaled_valid;
+    logic               scaled_imag;
+    logic [2:0]         scaled_index;
 
     always_ff @(posedge clk) begin
-        total <= 21'sd256 + 21'(product[0]) + 21'(product[1]) + 21'(product[2]) + 21'(product[3]);
-        total_imag <= product_imag;
-        total_index <= product_index;
+        scaled <= 12'(total >>> SHIFT);
+        scaled_imag <= channel_imag;
+        scaled_index <= channel_index;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            total_valid <= 1'b0;
+            scaled_valid <= 1'b0;
         end else begin
-            total_valid <= product_valid;
+            scaled_valid <= channel_valid;
         end
     end
 
-    // scale and saturate
-    logic signed [11:0] scaled;
-    logic signed [7:0]  limited;
-
-    assign scaled = 12'(total >>> SHIFT);
+    // saturate
+    logic signed [7:0] limited;
 
     always_comb begin
         if (scaled > 12'sd127) begin
@@ -213,18 +199,18 @@ module resampler (
     logic [7:0] result_real;
 
     always_ff @(posedge clk) begin
-        if (total_valid && !total_imag) begin
+        if (scaled_valid && !scaled_imag) begin
             result_real <= limited;
         end
     end
 
     // The frame phase and tag move in the clock after channel 7's sample,
-    // long before the next frame's first product.
+    // before the next frame's first product.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_done <= 1'b0;
         end else begin
-            frame_done <= total_valid && total_imag && total_index == 3'd7;
+            frame_done <= scaled_valid && scaled_imag && scaled_index == 3'd7;
         end
     end
 
@@ -236,9 +222,9 @@ module resampler (
             smp_i <= 8'd0;
             smp_q <= 8'd0;
         end else begin
-            smp_valid <= total_valid && total_imag && phase != 3'd4;
-            if (total_valid && total_imag) begin
-                smp_channel <= total_index;
+            smp_valid <= scaled_valid && scaled_imag && phase != 3'd4;
+            if (scaled_valid && scaled_imag) begin
+                smp_channel <= scaled_index;
                 smp_tag <= tag;
                 smp_i <= result_real;
                 smp_q <= limited;

@@ -1,17 +1,11 @@
 // ----------------------------------------------------------------------------
-// twiddle_rotator.sv : two-stage rotation by multiples of 22.5 degrees
+// twiddle_rotator.sv : rounded rotation by multiples of 22.5 degrees
 // ----------------------------------------------------------------------------
 
 module twiddle_rotator (
-    input  logic               clk,
-    input  logic               rst_n,
-    input  logic               in_valid,
     input  logic [1:0]         mode,
-    input  logic [2:0]         in_index,
     input  logic signed [13:0] in_real,
     input  logic signed [13:0] in_imag,
-    output logic               out_valid,
-    output logic [2:0]         out_index,
     output logic signed [14:0] out_real,
     output logic signed [14:0] out_imag
 );
@@ -47,61 +41,32 @@ module twiddle_rotator (
     assign sum_half = (sum <<< 11) + (sum <<< 10) - (sum <<< 8) + (sum <<< 6) + (sum <<< 4);
     assign difference_half = (difference <<< 11) + (difference <<< 10) - (difference <<< 8) + (difference <<< 6) + (difference <<< 4);
 
-    // product stage
-    logic signed [28:0] real_product;
-    logic signed [28:0] imag_product;
-    logic               product_valid;
-    logic [2:0]         product_index;
-
-    always_ff @(posedge clk) begin
-        case (mode)
-            MODE_MINUS: begin
-                real_product <= a_cos + b_sin;
-                imag_product <= b_cos - a_sin;
-            end
-            MODE_PLUS: begin
-                real_product <= a_cos - b_sin;
-                imag_product <= b_cos + a_sin;
-            end
-            MODE_HALF: begin
-                real_product <= sum_half;
-                imag_product <= difference_half;
-            end
-            MODE_NONE: begin
-                real_product <= a <<< 12;
-                imag_product <= b <<< 12;
-            end
-        endcase
-        product_index <= in_index;
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            product_valid <= 1'b0;
-        end else begin
-            product_valid <= in_valid;
-        end
-    end
-
-    // round
+    // product of the selected mode, rounding constant included
     logic signed [28:0] real_rounded;
     logic signed [28:0] imag_rounded;
 
-    assign real_rounded = real_product + 29'sd2048;
-    assign imag_rounded = imag_product + 29'sd2048;
-
-    always_ff @(posedge clk) begin
-        out_real <= 15'(real_rounded >>> 12);
-        out_imag <= 15'(imag_rounded >>> 12);
-        out_index <= product_index;
+    always_comb begin
+        case (mode)
+            MODE_MINUS: begin
+                real_rounded = 29'sd2048 + a_cos + b_sin;
+                imag_rounded = 29'sd2048 + b_cos - a_sin;
+            end
+            MODE_PLUS: begin
+                real_rounded = 29'sd2048 + a_cos - b_sin;
+                imag_rounded = 29'sd2048 + b_cos + a_sin;
+            end
+            MODE_HALF: begin
+                real_rounded = 29'sd2048 + sum_half;
+                imag_rounded = 29'sd2048 + difference_half;
+            end
+            MODE_NONE: begin
+                real_rounded = (a <<< 12) + 29'sd2048;
+                imag_rounded = (b <<< 12) + 29'sd2048;
+            end
+        endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            out_valid <= 1'b0;
-        end else begin
-            out_valid <= product_valid;
-        end
-    end
+    assign out_real = 15'(real_rounded >>> 12);
+    assign out_imag = 15'(imag_rounded >>> 12);
 
 endmodule
