@@ -56,6 +56,7 @@ include views/views.mk
 include tests/unit/unit.mk
 include tests/unit/lane_lockstep.mk
 include tests/unit/channelizer_lockstep.mk
+include tests/unit/top_lockstep.mk
 
 # ============================================================================
 # Levels

@@ -3,6 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module adc_fifo (
+  input  logic        scan_en,
+
   // write side
   input  logic        write_clk,
   input  logic        write_rst_n,
@@ -45,23 +47,34 @@ module adc_fifo (
   // Write side
   // ---------------------------------------------------------------------------
 
+  // The write side keeps only its Gray pointer and decodes it, since adc_clk
+  // leaves ample time.
+  assign write_binary      = gray_to_binary(write_gray);
   assign write_full        = (write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]});
   assign write_push        = write_request && !write_full;
   assign write_binary_next = write_binary + 5'd1;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_binary <= 5'd0;
-      write_gray   <= 5'd0;
+      write_gray <= 5'd0;
     end else if (write_push) begin
-      write_binary <= write_binary_next;
-      write_gray   <= write_binary_next ^ (write_binary_next >> 1);
+      write_gray <= write_binary_next ^ (write_binary_next >> 1);
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_push) begin
-      memory[write_binary[3:0]] <= write_data;
+  // one clock gate per word instead of twenty hold multiplexers
+  for (genvar w = 0; w < 16; w++) begin : g_word
+    logic word_clk;
+
+    clock_gate u_word_gate (
+      .clk         (write_clk),
+      .enable      (write_push && (write_binary[3:0] == w)),
+      .test_enable (scan_en),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      memory[w] <= write_data;
     end
   end
 
