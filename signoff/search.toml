@@ -111,3 +111,14 @@ reason = "scan lock-up latches inserted by the layout flow at each segment's end
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "test_mode belongs to the partition's scan interface, which the chip level drives, and no logic inside the partition needs it"
+
+# ============================================================================
+# Release 2.0 against release 1.1
+# ============================================================================
+
+# Standard-cell area of the routed partition, as a share of release 1.1's
+# 702,371 um2 (run release-1.1); the synthesis area goal of both levels is
+# the synth-area step of make signoff
+[[goal]]
+figure = "cell_area_share_of_release_1_1"
+value  = "cell_area_um2 / 702371"

@@ -152,3 +152,26 @@ built     = "build/views/adc_dual10_typ.lib"
 [[rebuilt]]
 committed = "views/adc_dual10_fast.lib"
 built     = "build/views/adc_dual10_fast.lib"
+
+# ============================================================================
+# Release 2.0 against release 1.1
+# ============================================================================
+
+# Die at least 5% below release 1.1's 2,752 um square, a side of 2,682 um or
+# less; the locked die goal stays the ceiling
+[[goal]]
+figure = "die_area_um2"
+max    = 7193124
+
+# Power of the workload at the typical corner, as a share of release 1.1's
+# 99.76 mW (run release-1.1)
+[[goal]]
+figure = "power_share_of_release_1_1"
+value  = "power_mw / 99.7584"
+
+# Standard-cell area of the routed chip level, as a share of release 1.1's
+# 597,934 um2 (run release-1.1); the synthesis area goal of both levels is
+# the synth-area step of make signoff
+[[goal]]
+figure = "cell_area_share_of_release_1_1"
+value  = "cell_area_um2 / 597934"
