@@ -162,7 +162,7 @@ $$(B_$(1))/1_synth.v: $$(B_$(1))/1_synth.md5
 # Floorplan: outline, macros, pins (and the pad ring at the top)
 $(1)_floorplan: $$(B_$(1))/2_floorplan.odb
 $$(B_$(1))/2_floorplan.md5: $$(B_$(1))/1_synth.v $$($(1)_SDC) $$($(1)_LEFS) $$(filter %.lef,$$($(1)_VIEWS)) \
-                           flow/setup.tcl flow/scan_common.tcl flow/$(1)_floorplan.tcl FORCE
+                           flow/setup.tcl flow/scan_common.tcl flow/outline.tcl flow/$(1)_floorplan.tcl FORCE
 	$$(stamp)
 $$(B_$(1))/2_floorplan.odb $$(B_$(1))/2_floorplan.def &: $$(B_$(1))/2_floorplan.md5
 	$$(call route,$(1),flow/$(1)_floorplan.tcl,IN_NETLIST=$$(B_$(1))/1_synth.v,$$(B_$(1))/2_floorplan,$$(B_$(1))/logs/2_floorplan.log)
@@ -176,7 +176,7 @@ $$(B_$(1))/3_scan.odb $$(B_$(1))/3_scan.def &: $$(B_$(1))/3_scan.md5
 
 # Power grid
 $(1)_pdn: $$(B_$(1))/4_pdn.odb
-$$(B_$(1))/4_pdn.md5: $$(B_$(1))/3_scan.odb $$($(1)_SDC) flow/setup.tcl flow/$(1)_pdn.tcl FORCE
+$$(B_$(1))/4_pdn.md5: $$(B_$(1))/3_scan.odb $$($(1)_SDC) flow/setup.tcl flow/outline.tcl flow/$(1)_pdn.tcl FORCE
 	$$(stamp)
 $$(B_$(1))/4_pdn.odb $$(B_$(1))/4_pdn.def &: $$(B_$(1))/4_pdn.md5
 	$$(call route,$(1),flow/$(1)_pdn.tcl,IN_DB=$$(B_$(1))/3_scan.odb,$$(B_$(1))/4_pdn,$$(B_$(1))/logs/4_pdn.log)

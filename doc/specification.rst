@@ -277,9 +277,11 @@ Core at 52%                                                   3.35 mm2
 Core side                                                     about 1,830 um
 ============================================================  ==============
 
-Both outlines were derived once, at RTL freeze, from the synthesized cell
-area with every flop counted at its scan twin's area, and are fixed since.
-The following table gives the derivation.
+The core outline is derived at RTL freeze from the synthesized cell area,
+with every flop counted at its scan twin's area, and the partition's height
+from its own area at 60% placed utilization. Its width is fixed by the lane
+and SRAM row. The following table gives the derivation at release 1.0's RTL
+freeze, whose core the outline still holds.
 
 ============================================================  ==================
 Item                                                          Value
@@ -302,17 +304,90 @@ Chip core on the site and row grid                            1,991.52 x 1,988.2
 
 The growth figures are those that the first routed runs measured. The cell
 counts are those of the runs record (about 53,000 cells in place of the
-estimate's 32,000). The floorplan scripts hold both outlines as numbers. They
-repeat the arithmetic only as a check: the chip's floorplan stops when the
-netlist would need a larger die than 2,752 um at 52% flat utilization, and
-the partition's stops when it would need a taller core than 979.02 um at 60%
-placed utilization.
+estimate's 32,000). The flow holds the outline as numbers in one file, which
+both floorplan scripts, the chip's power grid script and the floorplan check
+read: the core size, each side's margin, the die side, the pad pitch and the
+partition's core. The scripts repeat the arithmetic only as a check. The
+chip's floorplan stops when the die differs from the core and its margins,
+or when the netlist would need a larger die at 52% flat utilization. The
+partition's stops when its netlist would need a taller core at 60% placed
+utilization.
 
-The die side is the core side plus 760 um. On each side that margin holds the
-70 um seal-ring offset, the 70 um bond pad, the 180 um pad cell and a 60 um
-band for the core power ring, which gives 2,752 um (7.57 mm2). Between the
-corner cells each side has 2,112 um for 16 pads of 80 um, a pitch of
-132 um.
+Each side of the die holds, from the die edge inwards, the seal-ring offset,
+the bond pad, the pad cell and the core ring band. The following table gives
+each part in um, side by side, with the kit rule or figure that sets it.
+Rules and sections are those of the kit's SG13G2 Layout Rules, Rev. 0.4.
+
+=======================  =====  =====  =====  =====  ==================================================
+Part                     North  East   South  West   Rule or kit figure
+=======================  =====  =====  =====  =====  ==================================================
+Seal-ring offset         60     60     60     60     seal ring cell ``sealring`` (EdgeSeal ring 32.2 to
+                                                     36.4 um in), ``bondpad_70x70`` (opening 2.135 um
+                                                     in), Pad.dR 25 um (section 6.9)
+Bond pad                 70     70     70     70     ``bondpad_70x70``, 70 x 70 um, on the pad cell's
+                                                     outer edge; Pad.jR (section 6.9)
+Pad cell                 180    180    180    180    ``sg13g2_io`` LEF: ``sg13g2_IOPad*`` 80 x 180 um,
+                                                     ``sg13g2_Corner`` 180 x 180 um
+Core ring band           40     40     40     40     ring 6 + 12 + 6 + 12 um and 4 um to the pad
+                                                     cells; TM2.bR (section 5.25), TM1.b (section 5.22)
+ADC keep-out             -      -      0      -      lies inside the core
+Die edge to core edge    350    350    350    350
+=======================  =====  =====  =====  =====  ==================================================
+
+The seal ring is the kit's ``sealring`` cell (SG13_dev library) drawn on the
+die outline. Its EdgeSeal ring, Activ included, lies 32.2 to 36.4 um inside
+the die edge. The opening of ``bondpad_70x70`` starts 2.135 um inside the
+bond pad, and Pad.dR recommends 25 um between an opening and the EdgeSeal
+ring for wedge wire bonding, so the bond pad starts at least
+36.4 + 25 - 2.135 = 59.27 um from the die edge, rounded up to 60 um. Pad.d
+(7.5 um) alone would allow 41.8 um.
+
+The bond pad abuts the pad cell's outer edge, 5 um in from the cell's side,
+over the cell's pin ``pad``, a 70 x 3 um strip along that edge. It cannot
+overlap the cell. Every ``sg13g2_io`` pad cell has Activ from 6 um inside
+its outer edge, with transistor gates within 10 um in the supply and output
+pads, and its IOVSS and IOVDD rails on Metal3 to TopMetal2 from 7 um. Pad.jR
+keeps devices from under a pad, and a bond pad's TopMetal2 over the rails
+would short them. The opening therefore stands 8.1 um from the cell's
+Activ, under the 11.2 um that Pad.d1R recommends, as in release 1.x.
+
+The core ring band holds the ring of section 7.2: 6 um from the core, a
+VSS line, 6 um, a VDD line, both 12 um wide, and 4 um to the pad cells. The
+ring's north and south sides are TopMetal2 lines over 5 um wide that run
+side by side for far more than 50 um, which TM2.bR keeps 5 um apart. Its
+east and west sides are TopMetal1, where TM1.b asks 1.64 um, and have the
+same 6 um. The lines keep release 1.0's width, with which the chip's grid
+dropped 0.419% on VDD and 0.301% on VSS (Run record: release 1.0,
+section 2) of its 2% share. The pad cells' own TopMetal1 stands 2 um and
+their TopMetal2 23.5 um or more inside their inner edge, so the 4 um leave
+6 um of TopMetal1 between the ring and the pads.
+
+The ADC's keep-out takes nothing from the south band. The ADC's lower edge
+sits on the first row boundary 30 um or more above the core edge, so the
+keep-out lies inside the core and the ring passes 36 um south of the macro.
+A south band holding the keep-out would need 30 um between ring and core, or
+64 um in all, and a square die would take those 24 um on every side. The
+analog supply routes of section 7.2 cross the band and the keep-out on
+Metal2 and Metal3 below the ring's layers.
+
+The core's lower-left corner is the 350 um margins rounded up to the site
+and row grid, (350.40, 351.54). For a core of W x H um on that grid the die
+side is therefore max(W + 700.40, H + 701.54) rounded up to 1 um, and each
+side has the die side less 620 um between the corner cells for 16 pad sites.
+The following table gives the die for some square cores, their heights
+rounded up to whole rows.
+
+==================================  ===========  ===========  ===========  ===========
+Item                                1,900 um     1,926 um     1,950 um     held now
+==================================  ===========  ===========  ===========  ===========
+Core on the grid (um)               1,900.32 x   1,926.24 x   1,950.24 x   1,991.52 x
+                                    1,901.34     1,927.80     1,950.48     1,988.28
+Die side (um)                       2,603        2,630        2,653        2,692
+Die area (mm2)                      6.78         6.92         7.04         7.25
+Pad pitch (um)                      123.94       125.63       127.06       129.50
+==================================  ===========  ===========  ===========  ===========
+
+A die side of 2,682 um holds a core of up to 1,981.44 x 1,976.94 um.
 
 6.2 Arrangement
 ---------------
@@ -353,8 +428,13 @@ West channel
    from the north-west pad and the north-south signals. Neighbouring SRAMs are
    at least 40 um apart.
 
-The vertical budget is about 420 um (ADC, keep-out and capture) plus 900 um
-(partition) plus 470 um (north band), within the 1,830 um core.
+From south to north the core holds the ADC with its keep-out (380.24 um
+from the core edge to the keep-out's north edge), a capture band of at
+least 90 um, the partition, a 20 um gap and the history block (473.40 um).
+Since the capture band and the partition's corner fall on whole rows, a
+core of height H holds a partition outline up to about H - 971 um tall. In
+a core of 1,927.80 um the partition's core may have 247 rows (933.66 um) at
+most, against 979.02 um in release 1.x.
 
 6.3 Pad order
 -------------

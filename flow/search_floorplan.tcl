@@ -10,26 +10,38 @@ load_design
 # Outline
 # ============================================================================
 
-# Outline fixed at RTL freeze, with the core corner on the site and row grid
-set core_width  1700.16
-set core_height  979.02
-set margin_x      10.08
-set margin_y      11.34
+# Outline numbers, or a trial outline's own file (OUTLINE)
+if {[info exists ::env(OUTLINE)]} {
+  set outline_file $::env(OUTLINE)
+} else {
+  set outline_file [file dirname [info script]]/outline.tcl
+}
+source $outline_file
+puts "search floorplan: outline numbers from $outline_file"
+
+# Core corner on the site and row grid
+set core_width  $partition_core_width
+set core_height $partition_core_height
+set margin_x    $partition_margin_x
+set margin_y    $partition_margin_y
 set site_width     0.48
 set row_height     3.78
+foreach {value step} [list $core_width $site_width $margin_x $site_width $core_height $row_height $margin_y $row_height] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error "search floorplan: $value um is off the $step um grid"
+  }
+}
 set core_right  [expr {$margin_x + $core_width}]
 set core_top    [expr {$margin_y + $core_height}]
 
 # Once placed, with its scan flops and the buffers that placement adds, the
-# netlist must still fill at most 60% of the frozen core.
-set placed_utilization 0.60
-set placement_growth   0.08
+# netlist must still fill at most the planned share of the core.
 set cell_area  [cell_area_after_scan]
 set sram_area  [macro_area]
-set needed_height [expr {ceil(($cell_area * (1 + $placement_growth) + $sram_area) / $placed_utilization / $core_width / $row_height) * $row_height}]
+set needed_height [expr {ceil(($cell_area * (1 + $placement_growth) + $sram_area) / $partition_utilization / $core_width / $row_height) * $row_height}]
 if {$needed_height > $core_height + 0.005} {
-  error [format "floorplan: the netlist needs a core height of %.2f um at %.0f%% placed utilization, over the frozen %.2f um" \
-    $needed_height [expr {100 * $placed_utilization}] $core_height]
+  error [format "floorplan: the netlist needs a core height of %.2f um at %.0f%% placed utilization, over the outline's %.2f um" \
+    $needed_height [expr {100 * $partition_utilization}] $core_height]
 }
 
 initialize_floorplan -site CoreSite \
@@ -99,7 +111,7 @@ set stream [open $::env(REPORTS)/2_floorplan_plan.rpt w]
 puts $stream [format "%-36s %10.1f" "cell area after scan (um2)" $cell_area]
 puts $stream [format "%-36s %10.1f" "SRAM area (um2)" $sram_area]
 puts $stream [format "%-36s %10.2f x %.2f" "core (um)" $core_width $core_height]
-puts $stream [format "%-36s %10.2f" "core height needed at 60% (um)" $needed_height]
+puts $stream [format "%-36s %10.2f" [format "core height needed at %.0f%% (um)" [expr {100 * $partition_utilization}]] $needed_height]
 puts $stream [format "%-36s %10.1f" "utilization after scan (%)" \
   [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 puts $stream [format "%-36s %10.1f" "utilization placed, planned (%)" \

@@ -12,35 +12,58 @@ set block [ord::get_db_block]
 # Die and core
 # ============================================================================
 
-# Outline fixed at RTL freeze, with the core corners on the site and row grid
-set die_side    2752.0
-set core_left    380.16
-set core_bottom  381.78
-set core_right  2371.68
-set core_top    2370.06
+# Outline numbers, or a trial outline's own file (OUTLINE)
+if {[info exists ::env(OUTLINE)]} {
+  set outline_file $::env(OUTLINE)
+} else {
+  set outline_file [file dirname [info script]]/outline.tcl
+}
+source $outline_file
+puts "floorplan: outline numbers from $outline_file"
 
-# Core to die edge: seal-ring offset, bond pad, pad cell and core ring band
-set seal_offset  70.0
-set bond_pad     70.0
-set pad_height  180.0
-set ring_band    60.0
-set pad_ring_offset [expr {$seal_offset + $bond_pad}]
-set core_offset     [expr {$pad_ring_offset + $pad_height + $ring_band}]
+# Core corners on the site and row grid, as close to the die edge as the
+# south and west margins allow
 set site_width 0.48
 set row_height 3.78
+set pad_ring_offset [expr {$seal_offset + $bond_pad}]
+set pad_edge        [expr {$pad_ring_offset + $pad_height}]
+foreach side {north east south west} {
+  set margin($side) [expr {$pad_edge + [set band_$side]}]
+}
+set core_left   [expr {ceil($margin(west) / $site_width - 1e-6) * $site_width}]
+set core_bottom [expr {ceil($margin(south) / $row_height - 1e-6) * $row_height}]
+set core_right  [expr {$core_left + $core_width}]
+set core_top    [expr {$core_bottom + $core_height}]
 
-# The netlist must still fit the frozen die at the planned flat utilization,
-# with the growth from scan to routing that the first routed runs measured.
-set flat_utilization 0.52
-set own_growth       0.09
-set partition_growth 0.05
+# The die is the core and its margins, rounded up to 1 um
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "floorplan: the core size $size um is off the $step um grid"
+  }
+}
+set least_side [expr {ceil(max($core_right + $margin(east), $core_top + $margin(north)) - 1e-6)}]
+if {abs($die_side - $least_side) > 1e-6} {
+  error [format "floorplan: the die side is %.2f um, but the core and its margins give %.0f um" $die_side $least_side]
+}
+
+# The ring must fit its band on every side, clear of the pad cells
+set ring_reach [expr {$ring_core_offset + 2 * $ring_width + $ring_spacing + $ring_clearance}]
+foreach side {north east south west} {
+  if {$ring_reach > [set band_$side] + 1e-6} {
+    error [format "floorplan: the core ring needs %.2f um, over the %s band of %.2f um" $ring_reach $side [set band_$side]]
+  }
+}
+
+# The netlist must still fit the outline at the planned flat utilization,
+# with the growth from scan to routing that the routed runs measured.
 set own_cells  [cell_area_after_scan]
 set own_macros [macro_area]
 lassign [partition_areas] partition_cells partition_macros
 set flat_area [expr {$own_cells * (1 + $own_growth) + $partition_cells * (1 + $partition_growth) + $own_macros + $partition_macros}]
-set needed_side [expr {round(ceil(sqrt($flat_area / $flat_utilization)) + 2 * $core_offset)}]
+set needed_side [expr {round(ceil(sqrt($flat_area / $flat_utilization)) + \
+  max($margin(west) + $margin(east), $margin(south) + $margin(north)))}]
 if {$needed_side > $die_side} {
-  error [format "floorplan: the netlist needs a die side of %d um at %.0f%%, over the frozen %.0f um" \
+  error [format "floorplan: the netlist needs a die side of %d um at %.0f%%, over the outline's %.0f um" \
     $needed_side [expr {100 * $flat_utilization}] $die_side]
 }
 
@@ -118,9 +141,11 @@ proc supply_pad {master tag} {
 }
 
 # Sixteen sites a side, evenly spread between the corner cells, on a 1 um grid
-set row_start [expr {$pad_ring_offset + $pad_height}]
+set row_start $pad_edge
 set row_length [expr {$die_side - 2 * $row_start}]
-set pitch [expr {$row_length / 16.0}]
+if {abs(16 * $pad_pitch - $row_length) > 0.01} {
+  error [format "floorplan: 16 pads at a pitch of %.2f um do not fill the %.2f um between the corner cells" $pad_pitch $row_length]
+}
 set pads {}
 set analog_supply(AVDD) {}
 set analog_supply(AVSS) {}
@@ -141,7 +166,7 @@ foreach {side names} $pad_order {
       lappend analog_supply($name) [$pad getName]
     }
 
-    set offset [expr {round($row_start + ($index + 0.5) * $pitch - 40.0)}]
+    set offset [expr {round($row_start + ($index + 0.5) * $pad_pitch - 40.0)}]
     if {$side in {east west}} {
       set offset [expr {$die_side - $offset - 80}]
     }
@@ -239,9 +264,10 @@ foreach bterm [$block getBTerms] {
 # ADC and its keep-out
 # ============================================================================
 
-# Centred on the south edge in orientation N, digital pins north.  The
-# keep-out's south edge lies on the core edge, so the core ring passes
-# outside it.
+# Centred on the south edge in orientation N, digital pins north.  Its
+# lower edge sits on the first row boundary 30 um or more above the core
+# edge, so the keep-out lies inside the core and the core ring passes
+# outside it in a south band as wide as the others.
 set keepout 30.0
 set adc [find_instances adc_dual10]
 if {[llength $adc] != 1} {
@@ -754,10 +780,10 @@ cut_rows -halo_width_x 2.4 -halo_width_y 3.78
 
 # The core and its ring band lie inside the pad cells, and every bond pad
 # lies outside its pad cell within the seal-ring offset
-set band_left   [dbu [expr {$core_left - $ring_band}]]
-set band_bottom [dbu [expr {$core_bottom - $ring_band}]]
-set band_right  [dbu [expr {$core_right + $ring_band}]]
-set band_top    [dbu [expr {$core_top + $ring_band}]]
+set band_left   [dbu [expr {$core_left - $band_west}]]
+set band_bottom [dbu [expr {$core_bottom - $band_south}]]
+set band_right  [dbu [expr {$core_right + $band_east}]]
+set band_top    [dbu [expr {$core_top + $band_north}]]
 set seal [dbu $seal_offset]
 set die  [dbu $die_side]
 foreach inst [$block getInsts] {
@@ -784,10 +810,14 @@ puts $stream [format "%-32s %10.1f" "cell area, partition placed (um2)" $partiti
 puts $stream [format "%-32s %10.1f" "macro area, both levels (um2)" [expr {$own_macros + $partition_macros}]]
 puts $stream [format "%-32s %10.1f" "flat utilization after scan (%)" \
   [expr {100.0 * ($own_cells + $partition_cells + $own_macros + $partition_macros) / (($core_right - $core_left) * ($core_top - $core_bottom))}]]
+puts $stream [format "%-32s %s" "outline numbers" $outline_file]
 puts $stream [format "%-32s %10.2f" "die side (um)" $die_side]
-puts $stream [format "%-32s %10d" "die side needed at 52% (um)" $needed_side]
-puts $stream [format "%-32s %10.2f x %.2f" "core (um)" [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
-puts $stream [format "%-32s %10.2f" "pad pitch (um)" $pitch]
+puts $stream [format "%-32s %10d" [format "die side needed at %.0f%% (um)" [expr {100 * $flat_utilization}]] $needed_side]
+puts $stream [format "%-32s %10.2f x %.2f" "core (um)" $core_width $core_height]
+puts $stream [format "%-32s %10.2f %.2f" "core, lower left (um)" $core_left $core_bottom]
+puts $stream [format "%-32s %10.2f %.2f %.2f %.2f" "margins, N E S W (um)" \
+  [expr {$die_side - $core_top}] [expr {$die_side - $core_right}] $core_bottom $core_left]
+puts $stream [format "%-32s %10.2f" "pad pitch (um)" $pad_pitch]
 puts $stream [format "%-32s %10.2f %.2f" "ADC (um)" $adc_x $adc_y]
 puts $stream [format "%-32s %10d" "keep-out obstructions" $obstructions]
 puts $stream [format "%-32s %10d" "history fence flops" $interface_flops]

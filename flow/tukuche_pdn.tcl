@@ -21,12 +21,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core ring and grid
 # ============================================================================
 
+# Ring numbers, or a trial outline's own file (OUTLINE)
+if {[info exists ::env(OUTLINE)]} {
+  set outline_file $::env(OUTLINE)
+} else {
+  set outline_file [file dirname [info script]]/outline.tcl
+}
+source $outline_file
+
 # TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
 # side (TM2.bR): the ring's pair is 6 um apart, and the 8 um straps leave
 # 22 um between them and at least 6 um to the ring.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 6.0 \
-  -core_offsets 6.0 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
+  -core_offsets $ring_core_offset -connect_to_pads
 
 # Metal5 straps run inside a row, clear of the rails' via stacks
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
@@ -103,5 +111,45 @@ proc check_topmetal2_spacing {} {
   }
 }
 check_topmetal2_spacing
+
+# The ring's outer line keeps its clearance from every pad and corner cell
+proc check_ring_clearance {clearance} {
+  set block [ord::get_db_block]
+  set ring {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getWireShapeType] eq "RING" && ![$box isVia]} {
+          lappend ring [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  if {[llength $ring] == 0} {
+    error "power grid: no core ring"
+  }
+  set x1 [tcl::mathfunc::min {*}[lmap box $ring {lindex $box 0}]]
+  set y1 [tcl::mathfunc::min {*}[lmap box $ring {lindex $box 1}]]
+  set x2 [tcl::mathfunc::max {*}[lmap box $ring {lindex $box 2}]]
+  set y2 [tcl::mathfunc::max {*}[lmap box $ring {lindex $box 3}]]
+  set reach [dbu $clearance]
+  set closest {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isPad]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set gap [expr {max([$box xMin] - $x2, $x1 - [$box xMax], [$box yMin] - $y2, $y1 - [$box yMax])}]
+    if {$closest eq "" || $gap < $closest} {
+      set closest $gap
+    }
+    if {$gap < $reach} {
+      error [format "power grid: the core ring comes within %.2f um of %s" [micron $gap] [$inst getName]]
+    }
+  }
+  puts [format "power grid: ring (%.2f %.2f %.2f %.2f), %.2f um from the nearest pad cell" \
+    [micron $x1] [micron $y1] [micron $x2] [micron $y2] [micron $closest]]
+}
+check_ring_clearance $ring_clearance
 
 save_design

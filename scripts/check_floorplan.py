@@ -2,7 +2,8 @@
 # ----------------------------------------------------------------------------
 # check_floorplan.py : placed levels against the floorplan and scan targets
 # ----------------------------------------------------------------------------
-"""Holds the placed chip and partition to the floorplan and scan targets.
+"""Holds the placed chip and partition to the floorplan and scan targets,
+and to the outline numbers of flow/outline.tcl.
 
 Exits with 1 on any miss and with 2 on a file that is missing or unreadable.
 """
@@ -10,6 +11,7 @@ Exits with 1 on any miss and with 2 on a file that is missing or unreadable.
 import argparse
 import fnmatch
 import glob
+import math
 import os
 import re
 import sys
@@ -30,6 +32,17 @@ SRAM_GAP = 40.0              # um between neighbouring SRAMs
 CHAIN_COUNT = 4
 CHAIN_SPREAD = 0.01          # longest minus shortest chain, as a share of the longest
 TOP_SIGNAL_LAYER = "TopMetal1"
+
+PADS_A_SIDE = 16
+PAD_SITE_GRID = 1.0          # um, pad sites are placed on this grid
+CORE_SITE = "CoreSite"
+BOND_PAD = "bondpad_70x70"
+
+# Numbers that the outline file must give
+OUTLINE_NUMBERS = ("die_side", "core_width", "core_height", "seal_offset", "bond_pad", "pad_height",
+                   "band_north", "band_east", "band_south", "band_west", "pad_pitch",
+                   "partition_core_width", "partition_core_height", "partition_margin_x", "partition_margin_y")
+SIDES = ("north", "east", "south", "west")
 
 CHIP_TOP = "tukuche"
 PARTITION = "search"
@@ -122,6 +135,54 @@ def covered(region, boxes):
             if not any(box[0] <= middle[0] <= box[2] and box[1] <= middle[1] <= box[3] for box in boxes):
                 return False, middle
     return True, None
+
+
+# ============================================================================
+# Outline numbers
+# ============================================================================
+
+def read_outline(path):
+    """{name: value} of an outline file, which holds only 'set NAME NUMBER' lines and comments."""
+    numbers = {}
+    for number, line in enumerate(read_text(path, "outline file").splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        found = re.fullmatch(r"set\s+(\w+)\s+(-?[0-9]+(?:\.[0-9]*)?)", text)
+        if not found:
+            raise InputError(f"{path}:{number}: cannot read '{text}' (set NAME NUMBER)")
+        numbers[found.group(1)] = float(found.group(2))
+    missing = [name for name in OUTLINE_NUMBERS if name not in numbers]
+    if missing:
+        raise InputError(f"{path}: no {', '.join(missing)}")
+    return numbers
+
+
+def on_grid(value, step):
+    return abs(value / step - round(value / step)) < 1e-6
+
+
+class Outline:
+    """The chip's and the partition's boxes as the floorplan scripts derive them from the numbers."""
+
+    def __init__(self, numbers, site):
+        self.numbers = numbers
+        site_width, row_height = site
+        pad_edge = numbers["seal_offset"] + numbers["bond_pad"] + numbers["pad_height"]
+        self.margin = {side: pad_edge + numbers[f"band_{side}"] for side in SIDES}
+        left = math.ceil(self.margin["west"] / site_width - 1e-6) * site_width
+        bottom = math.ceil(self.margin["south"] / row_height - 1e-6) * row_height
+        self.core = (left, bottom, left + numbers["core_width"], bottom + numbers["core_height"])
+        self.least_die = math.ceil(max(self.core[2] + self.margin["east"], self.core[3] + self.margin["north"]) - 1e-6)
+        self.grid_faults = [f"{name} {numbers[name]:g} um is off the {step:g} um grid"
+                            for name, step in (("core_width", site_width), ("core_height", row_height),
+                                               ("partition_core_width", site_width), ("partition_core_height", row_height),
+                                               ("partition_margin_x", site_width), ("partition_margin_y", row_height))
+                            if not on_grid(numbers[name], step)]
+        margin_x, margin_y = numbers["partition_margin_x"], numbers["partition_margin_y"]
+        self.partition_core = (margin_x, margin_y, margin_x + numbers["partition_core_width"],
+                               margin_y + numbers["partition_core_height"])
+        self.partition_die = (0.0, 0.0, self.partition_core[2] + margin_x, self.partition_core[3] + margin_y)
 
 
 # ============================================================================
@@ -639,6 +700,110 @@ def check_adc(report, chip):
     report.result(whole, "ADC keep-out, placement blockage",
                   "hard placement blockages cover the keep-out inside the core" if whole
                   else f"the keep-out is open at ({hole[0]:.1f}, {hole[1]:.1f}) um")
+    # The keep-out lies in the core, so the core ring passes outside it
+    report.result(inside(zone, chip.core), "ADC keep-out inside the core",
+                  f"keep-out {box_text(zone)}, core {box_text(chip.core)}")
+
+
+def same_box(a, b):
+    return all(abs(x - y) <= TOLERANCE for x, y in zip(a, b))
+
+
+def box_text(box):
+    return "({:.2f} {:.2f} {:.2f} {:.2f})".format(*box)
+
+
+def check_outline(report, chip, partition, outline):
+    numbers = outline.numbers
+    report.result(not outline.grid_faults, "outline, numbers",
+                  "core and partition sizes on the site and row grid" if not outline.grid_faults
+                  else "; ".join(outline.grid_faults))
+
+    die = numbers["die_side"]
+    wanted = (0.0, 0.0, die, die)
+    fits = abs(die - outline.least_die) <= TOLERANCE
+    report.result(same_box(chip.die, wanted) and fits, "outline, chip die",
+                  f"die {box_text(chip.die)}, outline {die:g} um square"
+                  + ("" if fits else f", but the core and its margins give {outline.least_die:g} um"))
+
+    margins = {"north": chip.die[3] - chip.core[3], "east": chip.die[2] - chip.core[2],
+               "south": chip.core[1] - chip.die[1], "west": chip.core[0] - chip.die[0]}
+    narrow = [side for side in SIDES if margins[side] < outline.margin[side] - TOLERANCE]
+    report.result(same_box(chip.core, outline.core) and not narrow, "outline, chip core",
+                  f"core {box_text(chip.core)}, outline {box_text(outline.core)}; margins N E S W "
+                  + " ".join(f"{margins[side]:.2f}" for side in SIDES)
+                  + (f", under {' '.join(f'{outline.margin[side]:g}' for side in narrow)} um on the {', '.join(narrow)}" if narrow else ""))
+
+    report.result(same_box(partition.die, outline.partition_die) and same_box(partition.core, outline.partition_core),
+                  "outline, partition",
+                  f"die {box_text(partition.die)} and core {box_text(partition.core)}, outline "
+                  f"{box_text(outline.partition_die)} and {box_text(outline.partition_core)}")
+
+
+def pad_side(box, die):
+    gaps = {"south": box[1] - die[1], "north": die[3] - box[3], "west": box[0] - die[0], "east": die[2] - box[2]}
+    return min(gaps, key=gaps.get)
+
+
+def check_pad_ring(report, chip, outline):
+    numbers = outline.numbers
+    die = chip.die
+    pads = [c for c in chip.others if chip.masters[c.master].kind.startswith("PAD")
+            and chip.masters[c.master].kind != "PAD SPACER"]
+    bonds = [c for c in chip.others if c.master == BOND_PAD]
+    ring_offset = numbers["seal_offset"] + numbers["bond_pad"]
+    pad_edge = ring_offset + numbers["pad_height"]
+    pitch = numbers["pad_pitch"]
+
+    faults = []
+    row_length = (die[2] - die[0]) - 2 * pad_edge
+    if abs(PADS_A_SIDE * pitch - row_length) > 0.01:
+        faults.append(f"{PADS_A_SIDE} pads at {pitch:g} um do not fill the {row_length:.2f} um between the corners")
+    by_side = {side: [] for side in SIDES}
+    for pad in pads:
+        by_side[pad_side(pad.box, die)].append(pad)
+    worst = 0.0
+    for side, members in by_side.items():
+        if len(members) != PADS_A_SIDE:
+            faults.append(f"{len(members)} pad cells on the {side} side")
+        across = 1 if side in ("south", "north") else 0
+        for index, pad in enumerate(sorted(members, key=lambda c: c.box[1 - across])):
+            box = pad.box
+            outer = {"south": box[1] - die[1], "north": die[3] - box[3], "west": box[0] - die[0], "east": die[2] - box[2]}[side]
+            inner = {"south": box[3] - die[1], "north": die[3] - box[1], "west": box[2] - die[0], "east": die[2] - box[0]}[side]
+            if abs(outer - ring_offset) > TOLERANCE or abs(inner - pad_edge) > TOLERANCE:
+                faults.append(f"{pad.name} spans {outer:.2f} to {inner:.2f} um from the {side} edge")
+            centre = (box[1 - across] + box[3 - across]) / 2 - die[1 - across]
+            off = abs(centre - (pad_edge + (index + 0.5) * pitch))
+            worst = max(worst, off)
+            if off > PAD_SITE_GRID / 2 + TOLERANCE:
+                faults.append(f"{pad.name}, site {index + 1} of the {side} side, {off:.2f} um off its pitch")
+    report.result(not faults and pads != [], "pad ring, sites",
+                  f"{len(pads)} pad cells, {PADS_A_SIDE} a side at {pitch:g} um (within {worst:.2f} um), "
+                  f"{ring_offset:g} to {pad_edge:g} um from the die edge" if not faults and pads
+                  else "no pad cell" if not pads else "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4 else ""))
+
+    # Each pad cell has its bond pad against its outer edge, clear of the seal-ring offset
+    loose = []
+    for pad in pads:
+        side = pad_side(pad.box, die)
+        along = (0, 2) if side in ("south", "north") else (1, 3)
+        found = False
+        for bond in bonds:
+            box = bond.box
+            touching = {"south": abs(box[3] - pad.box[1]), "north": abs(box[1] - pad.box[3]),
+                        "west": abs(box[2] - pad.box[0]), "east": abs(box[0] - pad.box[2])}[side] <= TOLERANCE
+            beside = box[along[0]] >= pad.box[along[0]] - TOLERANCE and box[along[1]] <= pad.box[along[1]] + TOLERANCE
+            clear = min(box[0] - die[0], box[1] - die[1], die[2] - box[2], die[3] - box[3]) >= numbers["seal_offset"] - TOLERANCE
+            if touching and beside and clear:
+                found = True
+                break
+        if not found:
+            loose.append(pad)
+    report.result(not loose and pads != [], "pad ring, bond pads",
+                  f"{len(pads)} pad cells each with a bond pad on its outer edge, {numbers['seal_offset']:g} um "
+                  f"or more from the die edge" if not loose and pads
+                  else "no pad cell" if not pads else f"{len(loose)} of {len(pads)} pad cells have none: {names(loose)}")
 
 
 def check_partition_pins(report, partition, block):
@@ -829,6 +994,7 @@ def arguments():
     parser.add_argument("--partition", default=f"build/{PARTITION}/5_global.def", help="placed DEF of the partition")
     parser.add_argument("--chip-chains", help="chain list of the chip level (default: scan_chains.txt beside its DEF, if there)")
     parser.add_argument("--partition-chains", help="chain list of the partition (default: beside its DEF, if there)")
+    parser.add_argument("--outline", default=str(ROOT / "flow" / "outline.tcl"), help="outline numbers (default: flow/outline.tcl)")
     parser.add_argument("--settings", nargs="+", help="flow files that set the routing layers (default: flow/*.tcl and the Makefile)")
     parser.add_argument("--lef", nargs="+", default=[], help="LEF files read after the kit's and the ADC's")
     parser.add_argument("--kit-lefs", action=argparse.BooleanOptionalAction, default=True,
@@ -875,10 +1041,16 @@ def run(options):
         raise InputError(f"{chip_layout.path}: {len(blocks)} instances of {PARTITION} (one expected)")
     block = blocks[0]
 
+    if CORE_SITE not in sites:
+        raise InputError(f"no LEF gives the site {CORE_SITE}")
+    outline = Outline(read_outline(options.outline), sites[CORE_SITE])
+
     settings = options.settings or sorted(glob.glob(str(ROOT / "flow" / "*.tcl"))) + [str(ROOT / "Makefile")]
 
     report = Report()
-    print(f"chip {chip_layout.path}, partition {partition_layout.path}")
+    print(f"chip {chip_layout.path}, partition {partition_layout.path}, outline {options.outline}")
+    check_outline(report, chip, partition, outline)
+    check_pad_ring(report, chip, outline)
     check_utilization(report, chip, partition, block)
     check_adc(report, chip)
     check_partition_pins(report, partition, block)

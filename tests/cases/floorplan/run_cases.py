@@ -15,7 +15,7 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 FILES = {"--chip": "tukuche.def", "--partition": "search.def", "--chip-chains": "tukuche_chains.txt",
-         "--partition-chains": "search_chains.txt", "--settings": "settings.tcl"}
+         "--partition-chains": "search_chains.txt", "--settings": "settings.tcl", "--outline": "outline.tcl"}
 
 
 def run_case(case):
