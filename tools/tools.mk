@@ -38,3 +38,7 @@ export CTS_ARGS ?= -max_skew 0.15
 # file list is appended as the last argument.
 SIMULATE = poppy sim --top tb --seed 1 -nospecify -f
 export SIMULATE
+
+# The chip bench's runs in the same simulator, its top tukuche_tb
+SIMULATE_BENCH = poppy sim --top tukuche_tb --seed 1 -nospecify -f
+export SIMULATE_BENCH
