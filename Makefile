@@ -111,6 +111,15 @@ synth_area: $(BUILD)/search/1_synth.v $(BUILD)/tukuche/1_synth.v
 	@$(PYTHON) scripts/synth_area.py --netlist $(BUILD)/search/1_synth.v --netlist $(BUILD)/tukuche/1_synth.v \
 	   --lib $(CELL_SLOW) --baseline $(SYNTH_AREA_BASELINE) --cut $(SYNTH_AREA_CUT) --json $(BUILD)/synth_area.json
 
+# The chip bench's runs of design.json in the four-state simulator (the
+# sign-off command runs them in Verilator)
+BENCH_SIM_JOBS ?= 6
+
+.PHONY: bench_sim
+bench_sim:
+	@rm -rf $(BUILD)/bench_sim
+	@$(PYTHON) scripts/bench_sim.py --design design.json --out $(BUILD)/bench_sim --jobs $(BENCH_SIM_JOBS)
+
 # ============================================================================
 # Content stamps
 # ============================================================================
@@ -265,12 +274,12 @@ include tools/equivalence.mk
 # result and time to $(BUILD)/ci/steps.txt.  The sign-off configurations name
 # build/, so CI runs there.
 CI_SIGNOFF ?= lock,design,bench,coverage,mutants
-CI_STEPS    = tools signoff-search signoff-tukuche flow-search flow-tukuche early-search early-tukuche \
+CI_STEPS    = tools signoff-search signoff-tukuche bench-sim flow-search flow-tukuche early-search early-tukuche \
               floorplan equivalence
 CI_MAKE     = $(MAKE) --no-print-directory PARTITION_VIEWS=placed
 
 .PHONY: ci ci-flow ci-steps $(addprefix ci-,$(CI_STEPS))
-ci: ci-tools ci-signoff-search ci-signoff-tukuche ci-flow
+ci: ci-tools ci-signoff-search ci-signoff-tukuche ci-bench-sim ci-flow
 ci-flow: ci-flow-search ci-flow-tukuche ci-early-search ci-early-tukuche ci-floorplan ci-equivalence
 ci-steps:
 	@echo $(CI_STEPS)
@@ -294,6 +303,9 @@ ci-signoff-search:
 	$(call ci_step,signoff-search,signoff run signoff/search.toml --only $(CI_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff-ci/search)
 ci-signoff-tukuche:
 	$(call ci_step,signoff-tukuche,signoff run signoff/tukuche.toml --only $(CI_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff-ci/tukuche)
+
+ci-bench-sim:
+	$(call ci_step,bench-sim,$(MAKE) --no-print-directory bench_sim)
 
 ci-flow-search:
 	$(call ci_step,flow-search,$(CI_MAKE) search_global)
@@ -329,7 +341,7 @@ clean:
 # Every step runs, each logs to $(SIGNOFF_LOGS)/STEP.log and adds its result
 # to steps.txt there; the target fails if any step did.
 SIGNOFF_CHIP = tukuche
-SIGNOFF_STEPS = layout signoff-search signoff-$(SIGNOFF_CHIP) synth-area keepout adc-supply-em adc-supply-net tm2 ir-split \
+SIGNOFF_STEPS = layout signoff-search signoff-$(SIGNOFF_CHIP) synth-area bench-sim keepout adc-supply-em adc-supply-net tm2 ir-split \
                 utilization clocks flat-func-slow flat-func-typical flat-func-fast flat-shift-slow flat-shift-typical \
                 flat-shift-fast port-func-slow port-func-typical port-func-fast port-shift-slow port-shift-typical \
                 port-shift-fast scan-shift startup pad-list handoff unit breaks
@@ -380,6 +392,7 @@ signoff:
 	$(call signoff_step,signoff-search,signoff run signoff/search.toml -j $(THREADS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,signoff-$(SIGNOFF_CHIP),signoff run signoff/$(SIGNOFF_CHIP).toml -j $(THREADS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,synth-area,$(MAKE) --no-print-directory synth_area)
+	$(call signoff_step,bench-sim,$(MAKE) --no-print-directory bench_sim)
 	$(call signoff_step,keepout,$(PYTHON) scripts/check_keepout.py --def $(FINAL_CHIP).def --gds $(FINAL_CHIP).gds --build $(BUILD))
 	$(call signoff_step,adc-supply-em,$(PYTHON) scripts/check_adc_supply_em.py --def $(FINAL_CHIP).def --build $(BUILD))
 	$(call signoff_step,adc-supply-net,$(PYTHON) scripts/check_adc_supply_net.py --def $(FINAL_CHIP).def --lvs $(CHIP_SIGNOFF)/lvs --build $(BUILD))

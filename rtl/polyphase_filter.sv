@@ -30,8 +30,12 @@ module polyphase_filter (
     // without a multiplexer.
     logic [19:0] history [DEPTH];
 
-    always_ff @(posedge clk) begin
-        if (shift) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int n = 0; n < DEPTH; n++) begin
+                history[n] <= '0;
+            end
+        end else if (shift) begin
             history[0] <= word;
             for (int n = 1; n < DEPTH; n++) begin
                 history[n] <= history[n - 1];
@@ -39,8 +43,9 @@ module polyphase_filter (
         end
     end
 
-    // The history has no reset. A tap reads as zero until a word popped after
-    // reset has reached it, which is the start-up of the model.
+    // A tap reads as zero until a word popped after reset has reached it,
+    // which is the start-up of the model.  The history is reset as well, so
+    // that a tap's product is zero from reset in a four-state simulation too.
     logic [5:0]      fill;
     logic [TAPS-1:0] tap_filled;
 

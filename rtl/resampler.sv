@@ -35,23 +35,32 @@ module resampler (
 
     assign history_shift = channel_valid && channel_imag;
 
-    always_ff @(posedge clk) begin
-        if (channel_valid && !channel_imag) begin
-            history_real[0] <= channel_value;
-            for (int n = 1; n < DEPTH; n++) begin
-                history_real[n] <= history_real[n - 1];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int n = 0; n < DEPTH; n++) begin
+                history_real[n] <= '0;
+                history_imag[n] <= '0;
             end
-        end
-        if (history_shift) begin
-            history_imag[0] <= channel_value;
-            for (int n = 1; n < DEPTH; n++) begin
-                history_imag[n] <= history_imag[n - 1];
+        end else begin
+            if (channel_valid && !channel_imag) begin
+                history_real[0] <= channel_value;
+                for (int n = 1; n < DEPTH; n++) begin
+                    history_real[n] <= history_real[n - 1];
+                end
+            end
+            if (history_shift) begin
+                history_imag[0] <= channel_value;
+                for (int n = 1; n < DEPTH; n++) begin
+                    history_imag[n] <= history_imag[n - 1];
+                end
             end
         end
     end
 
-    // The history has no reset. A tap reads as zero until a channel value of
-    // a frame after reset has reached it, which is the start-up of the model.
+    // A tap reads as zero until a channel value of a frame after reset has
+    // reached it, which is the start-up of the model.  The history is reset as
+    // well, so that a tap's product is zero from reset in a four-state
+    // simulation too.
     // The count follows the imaginary part, so a tap of either part turns on
     // between two channels.
     logic [4:0]      fill;
