@@ -57,6 +57,7 @@ include tests/unit/unit.mk
 include tests/unit/lane_lockstep.mk
 include tests/unit/channelizer_lockstep.mk
 include tests/unit/top_lockstep.mk
+include tests/unit/search_lockstep.mk
 
 # ============================================================================
 # Levels

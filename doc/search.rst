@@ -265,23 +265,60 @@ lie outside the searched range.
 6. Lane
 =======
 
-A lane evaluates one bin per clock. The snapshot is taken in round clock k
-(clock t), and bin b then moves through four registered stages: the sixteen
-rotation products (clock t + 1 + b), the coherent halves, the ordered
-magnitudes abs(Re z) and abs(Im z), and the metric. The metric of bin b is held in
-the lane's metric register in clock t + L + b with the lane latency
+A lane evaluates one bin per clock, bins 0 to 7 in order. The snapshot is
+taken in round clock k (clock t), and bin b then passes the registered stages
+of the following table. Bin 7 forms its products in clock t + 8, the last clock
+before the next snapshot of the lane can replace the window values.
+
+=====  =========  ================================================  ====
+Stage  Clock      Registered result                                 Bits
+=====  =========  ================================================  ====
+1      t + 1 + b  coherent halves Re z and Im z, from the products  52
+2      t + 2 + b  larger and smaller of abs(Re z), abs(Im z)        44
+3      t + 3 + b  metric                                            14
+4      t + 4 + b  metric, held                                      14
+=====  =========  ================================================  ====
+
+The smaller magnitude is kept without its two low bits, which the metric does
+not use. The metric of bin b is held in the lane's output register in clock
+t + L + b, with ``metric_valid`` asserted, and enters the buffer at the end of
+that clock, with the lane latency
 
   **L = 5 clocks.**
 
-A four-entry buffer keeps the metrics of one SRAM word. Bins 0 to 3 go to
-entries 0 to 3, and bins 4 to 7 to entries 0 to 3 for BINS = 8 or bins 4 to 6
-to entries 1 to 3 for BINS = 7, so that the next task's first metric never
-overwrites a metric that is still to be read. Each lane has a clock gate for
-its snapshot registers and one for its pipeline, which runs only while a bin is
-in flight.
+Bins b and 7 - b have equal a coefficients and negated b coefficients
+(section 5.3). A one-hot select of the pair, registered a clock ahead from the
+next bin, forms each product as the sum of three shifted terms of its value,
+and a mirror flag for bins 4 to 7 negates the b products in the halves. The
+selects are copied for each group of four values to keep their fan-out short.
+Products are 11 bits wide and halves 13 bits wide, as in section 5.4, also for
+values outside the bounds of section 5.4. No 8-bit value times a coefficient
+of section 5.3 is +1024 or -1024, so no 11-bit product holds -1024 and its
+negation is exact.
+
+The metric sequence of a task starts as its bin 3 products are formed and
+lasts eight clocks. The lane needs its snapshots at least eight clocks apart,
+which the dispatcher's round of BINS clocks gives, so that two sequences never
+overlap. A reset ends the sequence in flight. The lane supports BINS = 8 only
+and stops elaboration otherwise.
+
+A four-entry buffer keeps the metrics of one SRAM word. Bin b goes to entry
+b mod 4, so that the next task's first metric never overwrites a metric that
+is still to be read. Each lane has a clock gate for its snapshot registers, one
+for its pipeline, which runs from the snapshot until the last metric of the task
+is delivered, and one for each buffer entry, which opens in the clock that
+writes the entry.
 
 ``sts_hyp_count`` is incremented once for each metric that a lane delivers,
 so it counts BINS per task.
+
+The ports of the lane behave on every clock as those of the lane of release
+1.1 (commit 3ccc222), which formed the products with sixteen multipliers in a
+stage of their own. The testbench ``tests/unit/lane_lockstep_tb.sv`` runs both
+lanes side by side for 2,000,000 clocks of random snapshots (8-bit values up
+to -128 and 127), snapshot spacings of eight clocks and more, and resets in
+and out of a task, and compares ``metric_valid``, ``read_request``,
+``task_out`` and ``buffer`` on every clock.
 
 7. Accumulators
 ===============
@@ -290,10 +327,21 @@ so it counts BINS per task.
 --------------------
 
 Both SRAMs are addressed by channel x 64 + phase, with phase = tag mod 64.
-Field f (bits 16f + 15 to 16f) of ``u_acc0`` holds bin f and field f of
-``u_acc1`` holds bin 4 + f. With BINS = 7, field 3 of ``u_acc1`` is written
-with 0. A task of the first symbol of a dwell writes its metrics, and later
-symbols add theirs to the word read from the SRAM.
+A word holds four 16-bit fields, one for each bin, as given in the following
+table.
+
+=====  =======  ==========  ==========
+Field  Bits     ``u_acc0``  ``u_acc1``
+=====  =======  ==========  ==========
+0      15:0     bin 0       bin 4
+1      31:16    bin 1       bin 5
+2      47:32    bin 2       bin 6
+3      63:48    bin 3       bin 7
+=====  =======  ==========  ==========
+
+A task of the first symbol of a dwell writes its metrics, and later symbols
+add theirs to the word read from the SRAM, modulo 2^16 in each field. The
+accumulators support BINS = 8 only.
 
 7.2 Slot schedule
 -----------------
@@ -308,17 +356,51 @@ SRAM        Read        Write
 ``u_acc1``  k + 11      k + 15
 ==========  ==========  ===========
 
-A read-modify-write takes four clocks: the SRAM is read in clock R, its data
-enters a register at the end of R + 1 without logic in between, the sum is
-formed in R + 2 and registered, it is held in the write data register in
-R + 3, and written in R + 4. Bin 3's metric is in the buffer at the end of
-t + L + 3 = R0 + 1. All SRAM inputs come from registers. For every LANES value
-the 2 x LANES slots of one SRAM fall on different round clocks.
+A task passes the stages of the following table, counted from its read
+request, which the lane raises in round clock k + 6 (snapshot clock t + 6),
+while its metric register holds bin 1.
 
-Two assertions in the accumulator check each write: the word written equals
-the word read from the same address four clocks earlier plus the four buffered
-metrics of the lane that owned the read (or the metrics alone in the first
-symbol of a dwell), and no two reads of one word are in flight together.
+=====  ======  ========================================================================
+Stage  Clock   Action
+=====  ======  ========================================================================
+0      t + 6   read address and enable registered
+1      t + 7   ``u_acc0`` read
+2      t + 8   ``u_acc0`` data registered at the pins, task copied from the lane
+3      t + 9   sum of the old word (or zero in the first symbol) and bins 0 to 3 formed
+4      t + 10  sum held, its largest field and its total kept for the lane
+5      t + 11  ``u_acc0`` written, ``u_acc1`` read
+6      t + 12  ``u_acc1`` data registered at the pins
+7      t + 13  sum of the old word (or zero) and bins 4 to 7 formed
+8      t + 14  sum held, merged with the ``u_acc0`` word into the task's update
+9      t + 15  ``u_acc1`` written, update passed to the peak detector
+=====  ======  ========================================================================
+
+A read-modify-write thus takes four clocks from SRAM read to write-back, and
+bin 3's metric is in the lane's buffer at the end of t + L + 3, in time for
+stage 3. All SRAM inputs come from registers. For every LANES value the
+2 x LANES slots of one SRAM fall on different round clocks.
+
+The LANES read slots of one SRAM lie on consecutive round clocks and a task's
+two sums are four clocks apart, so stage 3 of one task never falls on the clock
+of stage 7 of another. One adder, one sum register and one write data register
+therefore serve both SRAMs. The write data register drives the data inputs of
+both macros, and each macro takes it only in its own write slot. The read data
+of each SRAM still enters a register of its own at its pins, without logic in
+between.
+
+A lane replaces its task register with its next snapshot at stage 2, so the
+accumulator copies each task there and keeps it until stage 9. It keeps the
+largest field, its bin and the field total of the ``u_acc0`` word for each
+lane from stage 4 to stage 8. The next task of a lane reaches these stages
+eight clocks later, so one copy for each lane is enough. Lane k's stages fall
+on fixed round clocks, so the round counter of the dispatcher selects the lane
+of each stage. The address registers hold zero where no task is in flight.
+
+Assertions in the accumulator check each write (the word written equals the
+word read from the same address four clocks earlier plus the four buffered
+metrics of the lane that owned the read, or the metrics alone in the first
+symbol of a dwell), that each lane raises its read request only in its own
+slot, and that no two updates of one word are in flight together.
 
 7.3 Contents after reset
 ------------------------
@@ -334,18 +416,42 @@ rest of the dwell.
 8.1 Dwell peak and mean
 -----------------------
 
-Each task of the last symbol of a dwell passes its eight new accumulator
-values (the words written to ``u_acc0`` and ``u_acc1``) to the peak detector in
-the clock in which its ``u_acc1`` word is written. For each channel the
-detector keeps the running total T of those values and the largest value P
-with its phase and bin. A task of phase 0 restarts the channel. Among equal
-values the lowest phase wins, and within a phase the lowest bin. When the task
-of phase 63 arrives, the peak and the dwell mean
+Each task of the last symbol of a dwell passes one update to the peak detector
+in the clock in which its ``u_acc1`` word is written (stage 9). The update
+carries the largest of the task's eight new accumulator values with its bin,
+and their sum. Within a word the lower field wins a tie, and the ``u_acc0``
+word wins a tie against the ``u_acc1`` word, so within one task the lower bin
+wins on an equal value.
 
-  M = floor(T / 512) for BINS = 8,  M = floor(73 T / 32768) for BINS = 7
+For each channel the detector keeps the running total T of the updates' sums
+and the largest value P with its phase and bin. A task of phase 0 restarts the
+channel. A later task replaces P only with a greater value, so among equal
+values the lowest phase wins. When the task of phase 63 arrives, the peak and
+the dwell mean
 
-are evaluated. The BINS = 7 mean divides by 448.9 instead of 448, to avoid a
-divider.
+  M = floor(T / 512)
+
+are evaluated.
+
+The sum of an update comes as a low part (the total of bits 8:0 of the eight
+values) and a high part (the total of bits 15:9), and the total of each
+channel is kept as
+
+  T = T_low + 512 x T_middle + 524288 x T_top
+
+with T_low, T_middle and T_top of 9, 10 and 6 bits, so that M is T_top and
+T_middle side by side. The update clock adds the low part to T_low. The next
+clock adds the high part and the carry out of T_low to T_middle, and T_top,
+which has a clock gate of its own, counts the carries out of T_middle, which
+keeps every carry chain of the total short. An update of the same channel in
+the next clock adds its low part while the previous middle part is added, and
+its own middle part a clock later, so the parts of two updates never overlap.
+A reset that starts in the clock after an update still lets its middle part
+through, so a reset never leaves half an update in the state.
+
+P, its phase and its bin are registered only when the update is greater or
+restarts the channel. The phase-63 event then reads them from the channel's
+state in the following clock.
 
 8.2 Detection rule
 ------------------
@@ -354,14 +460,56 @@ A detection event is raised when
 
   P >= ``cfg_floor``  and  16 P >= ``cfg_ratio`` x M.
 
-``det_valid`` is raised 19 clocks after the snapshot of the phase-63 task of
-the last symbol. The event carries the channel, the bin of the peak, P, M and
-``det_tag`` = 64 x (tag bits 8:6 of the last symbol) + phase of the peak. That
-tag is the newest sample of the peak hypothesis, which holds chip 31 of
-symbol 0 at its peak. The next symbol starts at tag + 1 and its chip j peaks at
-tag + 2 + 2j. At most one event is raised per clock, because snapshots are at
-least one clock apart. ``cfg_floor`` and ``cfg_ratio`` are read when the event
-is evaluated.
+The event passes three stages after the update clock. The first holds the
+channel and completes T_middle. The second compares P with ``cfg_floor`` and
+forms 16 P - ``cfg_ratio`` x M as two words, from which it registers the
+carry out of their low twelve bits and the sign of their upper bits for either
+carry. The third selects that sign and raises ``det_valid`` with the event in
+the clock after it, 19 clocks after the snapshot of the phase-63 task of the
+last symbol. ``cfg_floor`` and ``cfg_ratio`` are read 17 clocks after that
+snapshot.
+
+The event carries the channel, the bin of the peak, P, M and ``det_tag`` =
+64 x (tag bits 8:6 of the last symbol) + phase of the peak. That tag is the
+newest sample of the peak hypothesis, which holds chip 31 of symbol 0 at its
+peak. The next symbol starts at tag + 1 and its chip j peaks at tag + 2 + 2j.
+At most one event is raised per clock, because snapshots are at least one
+clock apart.
+
+8.3 Equivalence with release 1.1
+--------------------------------
+
+The partition behaves at its ports on every clock as release 1.1 (commit
+3ccc222) does: ``det_valid``, ``det_channel``, ``det_tag``, ``det_bin``,
+``det_peak``, ``det_mean``, ``sts_hyp_count`` and ``sts_task_overflow``. At
+both accumulator SRAMs the enable, read and write are equal on every clock,
+the address on every enabled clock and the write data on every write. The
+write data differ only on clocks without a write, where the SRAM ignores them.
+
+The testbench ``tests/unit/search_lockstep_tb.sv`` (``make search-lockstep``)
+runs release 1.1's partition, taken from its commit at build time, beside the
+current one, both with release 1.1's lane, and compares all of these on every
+clock. Its traffic is made of segments of the channelizer's frames (a frame
+every 23 or 24 clocks, four of five carrying one sample of each channel) with
+the samples of the unit cases or with generated preambles in noise, of
+overload frames every 9 to 22 clocks, and of samples on random channels and
+tags in bursts. Settings change at random, with periods in which
+``cfg_floor`` and ``cfg_ratio`` change on every clock, and ``rst_n`` is pulsed
+low for 1 to 24 clocks. Because two updates of one word must never be in
+flight together, no channel repeats a tag phase within 96 clocks. Both
+partitions start from registers and SRAMs at zero. The results are given in
+the following table.
+
+=====  =========  ===========  ==========  ======  ===========
+LANES  Clocks     Differences  Detections  Resets  SRAM writes
+=====  =========  ===========  ==========  ======  ===========
+3      2,000,000  0            1,296       50      840,143
+4      2,000,000  0            1,729       46      1,099,602
+=====  =========  ===========  ==========  ======  ===========
+
+Four further seeds of 5,000,000 clocks at each LANES value gave no difference.
+The testbench was seen to fail on a copy of the partition whose ``det_valid``
+was delayed by one clock.
 
 9. Size
 =======

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 module correlator_feed (
     input  logic [2047:0] window_even,
-    input  logic [2:0]    channel,
+    input  logic [31:0]   select,
     output logic [127:0]  feed
 );
 
@@ -14,7 +14,17 @@ module correlator_feed (
     logic signed [6:0] partial_re [8];
     logic signed [6:0] partial_im [8];
 
-    assign selected = window_even[channel * 256 +: 256];
+    // one copy of the one-hot select for each 64 bits
+    always_comb begin
+        selected = '0;
+        for (int q = 0; q < 4; q++) begin
+            for (int c = 0; c < 8; c++) begin
+                if (select[q * 8 + c]) begin
+                    selected[q * 64 +: 64] = selected[q * 64 +: 64] | window_even[c * 256 + q * 64 +: 64];
+                end
+            end
+        end
+    end
 
     // chip k sits at window position 2 * (31 - k)
     always_comb begin

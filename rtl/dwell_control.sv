@@ -24,24 +24,28 @@ module dwell_control (
 
     logic       boundary;
     logic       restart;
+    logic       at_first;
+    logic       at_last;
+    logic       before_last;
     logic       next_active;
-    logic [1:0] next_symbol;
-    logic [1:0] next_dwell_last;
     logic [7:0] next_mask;
 
     // boundary on the first sample of a new symbol
     assign boundary = smp_valid && (smp_tag[5:0] == 6'd0) && (!seen || (smp_tag[8:6] != symbol_tag));
-    assign restart = boundary && (!active || (symbol == dwell_last));
+    assign restart = boundary && (!active || at_last);
+
+    // position in the dwell, from the registers alone
+    assign at_first = (symbol == 2'd0);
+    assign at_last = (symbol == dwell_last);
+    assign before_last = (symbol + 2'd1 == dwell_last);
 
     // dwell length and mask are taken at each dwell start
     assign next_active = cfg_enable && (active || boundary);
-    assign next_symbol = restart ? 2'd0 : (boundary ? symbol + 2'd1 : symbol);
-    assign next_dwell_last = restart ? cfg_dwell : dwell_last;
     assign next_mask = restart ? cfg_channel_mask : mask;
 
     assign create = smp_valid && next_active && next_mask[smp_channel];
-    assign first = (next_symbol == 2'd0);
-    assign last = (next_symbol == next_dwell_last);
+    assign first = restart || (!boundary && at_first);
+    assign last = restart ? (cfg_dwell == 2'd0) : (boundary ? before_last : at_last);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -57,9 +61,13 @@ module dwell_control (
                 symbol_tag <= smp_tag[8:6];
             end
             active <= next_active;
-            symbol <= next_symbol;
-            dwell_last <= next_dwell_last;
-            mask <= next_mask;
+            if (restart) begin
+                symbol <= 2'd0;
+                dwell_last <= cfg_dwell;
+                mask <= cfg_channel_mask;
+            end else if (boundary) begin
+                symbol <= symbol + 2'd1;
+            end
         end
     end
 

@@ -54,7 +54,9 @@ module search #(
     logic                empty;
     logic                snap_valid;
     logic [13:0]         snap_task;
+    logic [31:0]         snap_select;
     logic [LANES-1:0]    lane_load;
+    logic [2:0]          round;
     logic [127:0]        feed;
 
     logic [LANES-1:0]    metric_valid;
@@ -76,11 +78,14 @@ module search #(
     logic [63:0]         acc1_rdata;
 
     logic                update_valid;
-    logic [2:0]          update_channel;
+    logic [7:0]          update_select;
+    logic                update_restart;
+    logic                update_final;
     logic [8:0]          update_tag;
     logic [15:0]         update_peak;
     logic [2:0]          update_bin;
-    logic [18:0]         update_sum;
+    logic [11:0]         update_low;
+    logic [9:0]          update_high;
 
     // scan chains are stitched after synthesis
     assign scan_out = 4'd0;
@@ -111,7 +116,7 @@ module search #(
         .smp_q        (smp_q),
         .create       (create),
         .snap_valid   (snap_valid),
-        .snap_channel (snap_task[13:11]),
+        .snap_select  (snap_select[7:0]),
         .window_even  (window_even),
         .accepted     (accepted),
         .overflow     (overflow)
@@ -120,6 +125,7 @@ module search #(
     task_queue u_queue (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .push      (accepted && create),
         .push_task ({smp_channel, smp_tag, first, last}),
         .pop       (pop),
@@ -131,19 +137,22 @@ module search #(
         .LANES (LANES),
         .BINS  (BINS)
     ) u_dispatch (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .empty      (empty),
-        .head       (head),
-        .pop        (pop),
-        .snap_valid (snap_valid),
-        .snap_task  (snap_task),
-        .lane_load  (lane_load)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .empty       (empty),
+        .head        (head),
+        .pop         (pop),
+        .snap_valid  (snap_valid),
+        .snap_task   (snap_task),
+        .snap_select (snap_select),
+        .lane_load   (lane_load),
+        .round       (round)
     );
 
     correlator_feed u_feed (
         .window_even (window_even),
-        .channel     (snap_task[13:11]),
+        .select      (snap_select),
         .feed        (feed)
     );
 
@@ -172,6 +181,8 @@ module search #(
     ) u_accumulate (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .round          (round),
         .read_request   (read_request),
         .lane_task      (lane_task),
         .lane_buffer    (lane_buffer),
@@ -188,11 +199,14 @@ module search #(
         .acc1_wdata     (acc1_wdata),
         .acc1_rdata     (acc1_rdata),
         .update_valid   (update_valid),
-        .update_channel (update_channel),
+        .update_select  (update_select),
+        .update_restart (update_restart),
+        .update_final   (update_final),
         .update_tag     (update_tag),
         .update_peak    (update_peak),
         .update_bin     (update_bin),
-        .update_sum     (update_sum)
+        .update_low     (update_low),
+        .update_high    (update_high)
     );
 
     sram_512x64 u_acc0 (
@@ -216,20 +230,21 @@ module search #(
     );
 
     // peaks and detections
-    peak_detect #(
-        .BINS (BINS)
-    ) u_peak (
+    peak_detect u_peak (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
         .cfg_floor      (cfg_floor),
         .cfg_ratio      (cfg_ratio),
         .update_valid   (update_valid),
-        .update_channel (update_channel),
+        .update_select  (update_select),
+        .update_restart (update_restart),
+        .update_final   (update_final),
         .update_tag     (update_tag),
         .update_peak    (update_peak),
         .update_bin     (update_bin),
-        .update_sum     (update_sum),
+        .update_low     (update_low),
+        .update_high    (update_high),
         .det_valid      (det_valid),
         .det_channel    (det_channel),
         .det_tag        (det_tag),
@@ -239,7 +254,17 @@ module search #(
     );
 
     // status
-    logic [2:0] metrics_now;
+    // The count adds at most LANES a clock. Only its low nibble sees the
+    // lanes' valid bits. Each upper part has its own clock gate, enabled by
+    // the carry into it, and loads its own increment, so no carry chain runs
+    // from the lanes through all 32 bits.
+    logic [2:0]  metrics_now;
+    logic [4:0]  count_sum;
+    logic [3:0]  count_low;
+    logic [11:0] count_middle;
+    logic [15:0] count_upper;
+    logic        middle_clk;
+    logic        upper_clk;
 
     always_comb begin
         metrics_now = 3'd0;
@@ -248,14 +273,48 @@ module search #(
         end
     end
 
+    assign count_sum = 5'(count_low) + 5'(metrics_now);
+
+    clock_gate u_middle_gate (
+        .clk         (clk),
+        .enable      (count_sum[4]),
+        .test_enable (scan_en),
+        .gclk        (middle_clk)
+    );
+
+    clock_gate u_upper_gate (
+        .clk         (clk),
+        .enable      (count_sum[4] && (&count_middle)),
+        .test_enable (scan_en),
+        .gclk        (upper_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sts_hyp_count <= 32'd0;
+            count_low <= 4'd0;
             sts_task_overflow <= 1'b0;
         end else begin
-            sts_hyp_count <= sts_hyp_count + 32'(metrics_now);
+            count_low <= count_sum[3:0];
             sts_task_overflow <= overflow;
         end
     end
+
+    always_ff @(posedge middle_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_middle <= 12'd0;
+        end else begin
+            count_middle <= count_middle + 12'd1;
+        end
+    end
+
+    always_ff @(posedge upper_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_upper <= 16'd0;
+        end else begin
+            count_upper <= count_upper + 16'd1;
+        end
+    end
+
+    assign sts_hyp_count = {count_upper, count_middle, count_low};
 
 endmodule

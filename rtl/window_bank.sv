@@ -12,7 +12,7 @@ module window_bank (
     input  logic [7:0]    smp_q,
     input  logic          create,
     input  logic          snap_valid,
-    input  logic [2:0]    snap_channel,
+    input  logic [7:0]    snap_select,
     output logic [2047:0] window_even,
     output logic          accepted,
     output logic          overflow
@@ -60,9 +60,10 @@ module window_bank (
         logic [7:0]   shift_data;
         logic [503:0] window;
         logic         window_clk;
+        logic         hold_clk;
 
         assign arrive = smp_valid && (smp_channel == c);
-        assign freed = snap_valid && (snap_channel == c);
+        assign freed = snap_valid && snap_select[c];
         assign free = !busy || freed;
         assign shift = free && (hold_valid || arrive);
         assign overflow_channel[c] = arrive && hold_valid && !free;
@@ -74,7 +75,6 @@ module window_bank (
                 busy <= 1'b0;
                 hold_valid <= 1'b0;
                 hold_task <= 1'b0;
-                hold_data <= 8'd0;
             end else begin
                 if (shift) begin
                     busy <= hold_valid ? hold_task : create;
@@ -84,10 +84,24 @@ module window_bank (
                 if (hold_take) begin
                     hold_valid <= 1'b1;
                     hold_task <= create;
-                    hold_data <= reduced;
                 end else if (shift) begin
                     hold_valid <= 1'b0;
                 end
+            end
+        end
+
+        clock_gate u_hold_gate (
+            .clk         (clk),
+            .enable      (hold_take),
+            .test_enable (scan_en),
+            .gclk        (hold_clk)
+        );
+
+        always_ff @(posedge hold_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                hold_data <= 8'd0;
+            end else begin
+                hold_data <= reduced;
             end
         end
 
