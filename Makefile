@@ -427,8 +427,9 @@ signoff:
 # ============================================================================
 
 # Each earlier release is rebuilt from the committed files of its commit:
-# git archive writes them to $(BUILD)/release-N/tree, whose own build folder
-# starts empty, and its own make signoff runs there (release 1.1 is the
+# a clone of this repository checked out at that commit in
+# $(BUILD)/release-N/tree (the hand-off names its commit), whose own build
+# folder starts empty, and its own make signoff runs there (release 1.1 is the
 # partition of release 1.0 with ECO 1 on the chip).  Its steps' results are in
 # $(BUILD)/release-N/tree/build/signoff-steps/.  Not part of CI: each takes
 # about an hour at 8 threads.
@@ -438,8 +439,10 @@ RELEASE_COMMIT_1.1 = 665b5faf48a93182ed75707a840882bf94dae872
 .PHONY: release-1.0 release-1.1
 release-1.0 release-1.1: release-%:
 	@git cat-file -e $(RELEASE_COMMIT_$*)^{commit} || { echo "release $*: commit $(RELEASE_COMMIT_$*) is not in this clone"; exit 1; }
-	@rm -rf $(BUILD)/release-$* && mkdir -p $(BUILD)/release-$*/tree/build
-	@git archive $(RELEASE_COMMIT_$*) | tar -x -C $(BUILD)/release-$*/tree
+	@rm -rf $(BUILD)/release-$* && mkdir -p $(BUILD)/release-$*
+	@git clone -q --no-checkout . $(BUILD)/release-$*/tree
+	@git -C $(BUILD)/release-$*/tree checkout -q --detach $(RELEASE_COMMIT_$*)
+	@mkdir -p $(BUILD)/release-$*/tree/build
 	@echo "release $*: files of $(RELEASE_COMMIT_$*) in $(BUILD)/release-$*/tree"
 	@$(MAKE) --no-print-directory -C $(BUILD)/release-$*/tree signoff BUILD=build THREADS=$(THREADS) \
 	   SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"

@@ -20,9 +20,12 @@ queue, LANES correlator lanes, the two accumulator SRAMs ``u_acc0`` and
 
 Every channel sample that arrives while the search is enabled creates one
 task. A task is evaluated by one lane in BINS consecutive clocks, one bin per
-clock. BINS is 8 for LANES = 3 or 4 and 7 for LANES = 2, where the +175 kHz bin
-is dropped. The reference model of this document is ``model/search.py``; every
-figure below comes from it or from the unit testbench, as stated.
+clock. BINS is 8, and LANES is 3 or 4. A lane forms bins b and 7 - b from one
+coefficient select (section 6), which seven bins would leave without a mirror,
+and two lanes cannot keep up with eight bins, so the partition stops
+elaboration with a message at any other lane count. The reference model of
+this document is ``model/search.py``; every figure below comes from it or from
+the unit testbench, as stated.
 
 2. Ports
 ========
@@ -138,7 +141,7 @@ lane takes a snapshot in any clock, so one window multiplexer and one partial
 sum adder serve all lanes. The snapshot frees the window.
 
 The worst wait of a task, from the clock of its sample's arrival to its
-snapshot, is given for LANES = 2, 3 and 4 in the following table. It was
+snapshot, is given for LANES = 3 and 4 in the following table. It was
 computed by ``schedule()`` in the reference model for samples arriving on
 eight consecutive clocks at the start of every frame, four frames of five
 carrying samples, over 2,000 frames and every frame start modulo BINS.
@@ -146,13 +149,11 @@ carrying samples, over 2,000 frames and every frame start modulo BINS.
 =====  ====  ====================  ====================  =========
 LANES  BINS  Frames every 24 clk   Frames every 23 clk   Overflows
 =====  ====  ====================  ====================  =========
-2      7     34                    37                    0
 3      8     17                    17                    0
 4      8     10                    10                    0
 =====  ====  ====================  ====================  =========
 
-At LANES = 2 a wait beyond 23 clocks means that the next sample of the channel
-is held, which the hold register absorbs. The unit testbench checks the
+The unit testbench checks the
 schedule model against the RTL in an overload case (section 10).
 
 5. Correlator

@@ -10,9 +10,9 @@
 # ============================================================================
 
 # Die and core size.  The core corners go on the site and row grid.
-set die_side                2692.0
-set core_width              1991.52
-set core_height             1988.28
+set die_side                2616.0
+set core_width              1915.20
+set core_height             1912.68
 
 # Die edge to core edge on each side: seal-ring offset, bond pad, pad cell,
 # then a core ring band a side
@@ -33,12 +33,12 @@ set ring_spacing               6.0
 set ring_clearance             4.0
 
 # Sixteen pad sites a side, evenly spread between the corner cells
-set pad_pitch                129.5
+set pad_pitch                124.75
 
 # Sizing basis: flat utilization of the routed chip, and the growth of each
 # level's cells up to routing
 set flat_utilization           0.52
-set own_growth                 0.09
+set own_growth                 0.14
 set partition_growth           0.05
 
 # ============================================================================
@@ -48,8 +48,8 @@ set partition_growth           0.05
 # The width is set by the accumulator SRAM row, the height by the area at
 # the placed utilization
 set partition_core_width    1700.16
-set partition_core_height    979.02
+set partition_core_height    892.08
 set partition_margin_x        10.08
 set partition_margin_y        11.34
 set partition_utilization      0.60
-set placement_growth           0.08
+set placement_growth           0.05

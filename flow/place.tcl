@@ -18,11 +18,16 @@ if {$::env(LEVEL) eq "search"} {
 
 # Timing-driven placement may buffer and size on its own in the partition.
 # At the chip level that added thousands of buffers and ended with a worse
-# slack, so there it only weights the nets.
+# slack, so there it only weights the nets.  The chip's filter forms six
+# products and their sum from the history taps in one clock, and at the
+# planned density its cells crowded one corner of their fence until global
+# routing overflowed there (28 tracks), so the chip's placement also spreads
+# cells where the routing estimate is crowded.
 if {$::env(LEVEL) eq "search"} {
   global_placement -timing_driven -overflow 0.05 -density [placement_density]
 } else {
-  global_placement -timing_driven -keep_resize_below_overflow 0 -overflow 0.05 -density [placement_density]
+  global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -overflow 0.05 \
+    -density [placement_density]
 }
 
 # The chip's fences steer global placement alone.  Repair buffers, split tie

@@ -185,6 +185,33 @@ foreach mux [$block getInsts] {
   }
 }
 
+# Trees below the RTL's clock gates.  The tree builder builds only the nets
+# that it is given, and left every gated net of the chip's registers as the
+# gate drives it (58 registers on one gate).  A gate with more than ten
+# registers gets a tree from the builder and one with five to ten a small
+# tree; up to four registers sit beside their gate on its own output.
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr registers
+    }
+  }
+  if {$registers > 10} {
+    lappend tree_nets $output
+  } elseif {$registers > 4} {
+    lappend small_trees $output
+  }
+}
+puts "clock trees: [llength $tree_nets] nets for the tree builder, [llength $small_trees] small trees"
+
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] {*}$tree_args
 
 # A small tree: a buffer beside the mux, then one buffer for each group of

@@ -69,3 +69,136 @@ The sample windows hold the 63 latest reduced samples of every channel (8
 bits each, 4,032 flops) and are left as they are. The channelizer, the lanes and the accumulator with the peak
 detector are the candidates of the plan; the chip level's FIFOs and
 context state are trialled too.
+
+3. Trials
+=========
+
+Each candidate was synthesized alone by ``make trial_synth`` before it was
+adopted. Slack is the worst synthesis slack at the slow corner against the
+8.333 ns clock; synthesis spends spare time on area, so it is a guide only
+and placed timing decided. The equality of each adopted unit with release
+1.1's at its ports on every clock is section 4.
+
+3.1 Lane
+--------
+
+The trials of one lane are given in the following table (release 1.1 first).
+
+=====================================================  ======  ========  =====  =======  ========
+Trial                                                  Cells   Area um2  Flops  Slack    Adopted
+=====================================================  ======  ========  =====  =======  ========
+release 1.1: 16 multipliers, four stages               4,173   68,051    524    +2.52    -
+products and sums in one stage, magnitude and metric   3,658   50,816    300    -1.12    no
+in one, metric held two clocks
+the same with registered coefficients                  3,956   54,939    320    -0.67    no
+shift-and-add products, one-hot selects, an            3,538   52,591    330    -1.13    no
+estimate stage
+shift-and-add with a magnitude ordering stage          3,631   54,355    348    +1.49    in part
+the same with a clock gate per buffer entry            3,510   53,376    348    +1.30    yes
+halves formed as A +- B                                3,408   52,423    348    +0.76    no
+fixed x15, x13, x7 and x2 multipliers per half         3,488   53,501    346    +0.22    no
+adopted lane                                           3,510   53,399    348    +1.10    yes
+=====================================================  ======  ========  =====  =======  ========
+
+Mirror-pair product sharing with eight multipliers was not built. The lane's
+buffer must hold bins 0 to 3 in the four clocks after the fifth, in release
+1.1's order, so all four pairs' products are needed by about the sixth
+clock, which takes at least 11 product units and storage for the second bin
+of each pair. The adopted lane shares one coefficient select between bins b
+and 7 - b and negates the b products of the mirror bin with a flag. Its
+pipeline is products and halves, then the magnitude ordering, then the
+metric, then the metric held one clock, so the latency at its ports stays 5.
+
+3.2 Channelizer
+---------------
+
+The trials of the whole channelizer are given in the following table.
+
+=====================================================  ======  ========  =====  =======  ========
+Trial                                                  Cells   Area um2  Flops  Slack    Adopted
+=====================================================  ======  ========  =====  =======  ========
+release 1.1                                            15,337  285,140   2,642  -0.92    -
+branch sum from the history taps in one clock, eight   12,958  226,500   1,933  -1.03    no
+branch values kept, rotator and resampler in one
+clock, coefficients only as wide as needed
+the same with selects from flops and empty-tap         13,208  228,815   1,960  -0.95    no
+gating on the coefficient
+with filter coefficient, butterfly and resampler sum   13,329  234,820   2,066  -1.21    no
+registers
+one-hot table selects in place of coefficient          13,045  228,810   1,998  -1.16    yes
+registers
+explicit radix-4 Booth rows in the filter              13,089  232,405   1,998  -0.92    no
+branch slot taken from the one-hot select              12,933  229,443   1,995  -0.83    yes
+two-column resampler history (adopted)                 12,792  228,409   1,984  -0.90    yes
+histories reset (section 5)                            13,048  227,994   1,984  -       yes
+=====================================================  ======  ========  =====  =======  ========
+
+Radix-4 Booth rows came out larger than the multipliers that synthesis
+builds itself, and five shared branch multipliers would need extra flops to
+hold each word, which is at the taps for two clocks only. Both were left out.
+
+3.3 Partition units
+-------------------
+
+The partition's units other than the lanes, alone, are given in the
+following table (release 1.1 / adopted, each as cells, area in um2 and
+flops).
+
+=====================  ==========================  ==========================
+Unit                   Release 1.1                 Adopted
+=====================  ==========================  ==========================
+``accumulator``        2,862 / 66,985 / 736        2,136 / 47,872 / 504
+``peak_detect``        1,949 / 51,940 / 617        2,190 / 52,422 / 573
+``task_queue``         977 / 22,154 / 237          507 / 17,820 / 233
+``dispatcher``         46 / 1,511 / 18             74 / 3,393 / 50
+``dwell_control``      76 / 1,683 / 17             77 / 1,716 / 17
+``correlator_feed``    2,602 / 27,667 / 0          2,596 / 27,530 / 0
+``window_bank``        4,585 / 265,818 / 4,120     4,476 / 265,088 / 4,120
+=====================  ==========================  ==========================
+
+The accumulator shares one adder, one sum register and one write-data
+register between both SRAMs, whose third and seventh stage clocks never
+meet, and splits the word totals at bit 9. The peak detector ended slightly
+larger: its channel total and ratio test now take two clocks, which raised
+its worst synthesis slack from +0.30 to +3.09 ns. Repeated per-lane logic
+was shared; per-channel state (400 flops) and the SRAM read and write-data
+registers (256 flops) are set by the slot schedule and stay. Merging the
+word statistics straight into the channel state would save up to about
+6,000 um2 but gives other results when one channel's tasks arrive close
+together, which the partition's ports allow, so it was not built.
+
+3.4 Chip-level units
+--------------------
+
+The chip level's own units other than the channelizer, alone, are given in
+the following table.
+
+=====================  ==========================  ==========================
+Unit                   Release 1.1                 Adopted
+=====================  ==========================  ==========================
+``record_fifo``        3,020 / 58,943 / 590        1,768 / 50,259 / 590
+``capture``            1,528 / 35,419 / 391        807 / 29,004 / 386
+``despreader``         3,854 / 76,012 / 762        2,528 / 62,931 / 711
+``history_port``       1,321 / 35,070 / 435        898 / 31,786 / 433
+``register_file``      1,305 / 26,508 / 267        1,052 / 23,568 / 255
+``ring_port``          854 / 20,982 / 246          585 / 16,820 / 211
+=====================  ==========================  ==========================
+
+Most of the saving comes from one clock gate for each group of enabled
+flops (test enable on ``scan_en``) in place of a hold multiplexer in front
+of every flop, 130 gates in all. The ring port's frame register stops after
+bit 47 and its transmit register keeps the 34 bits that come from the core,
+the register file has one soft-reset counter in place of four, and the
+despreader drops a redundant flag and its constant record flops. A ring
+port without a transmit register (13,760 um2) was not adopted, since it
+changes a crossing's registers. FIFO depths are unchanged.
+
+3.5 Ring margins
+----------------
+
+The margins of release 1.x (70 um seal-ring offset, 70 um bond pad, 180 um
+pad cell, 60 um band, 380 um a side) were derived again from the kit's rules
+side by side (Tukuche-PS Specification, section 6.1): 60 um seal-ring offset
+(Pad.dR), 70 um bond pad, 180 um pad cell and 40 um band, 350 um a side. The
+ADC's keep-out lies inside the core, so the south side needs no more. The
+30 um a side take 60 um off the die side.
