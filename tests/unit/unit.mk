@@ -34,15 +34,13 @@ UNIT_MODELS = $(UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 UNIT_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-SPECIFYIGN \
                        -Wno-TIMESCALEMOD --x-initial unique -DFUNCTIONAL +libext+.sv
 
-UNIT_BENCHES = channelizer despreader search2 search3 search4 periphery
+UNIT_BENCHES = channelizer despreader search3 search4 periphery
 
 unit_source_channelizer = channelizer_tb
 unit_source_despreader  = despreader_tb
-unit_source_search2     = search_tb
 unit_source_search3     = search_tb
 unit_source_search4     = search_tb
 unit_source_periphery   = periphery_tb
-unit_params_search2     = -GLANES=2
 unit_params_search3     = -GLANES=3
 unit_params_search4     = -GLANES=4
 
@@ -85,16 +83,33 @@ $(foreach case,multi restart noise reset timing cancel lag,$(eval $(call unit_ca
 
 # Search at every lane count, and with a frame every 23 clocks (overload sets its own)
 UNIT_SEARCH_CASES = frames short fullscale dwell3 overload reset
-$(foreach lanes,2 3 4,$(foreach case,$(UNIT_SEARCH_CASES),\
+$(foreach lanes,3 4,$(foreach case,$(UNIT_SEARCH_CASES),\
   $(eval $(call unit_case,search$(lanes)_$(case),search$(lanes),+case=$(case) +verilator+seed+1))))
-$(foreach lanes,2 3 4,$(foreach case,$(filter-out overload,$(UNIT_SEARCH_CASES)),\
+$(foreach lanes,3 4,$(foreach case,$(filter-out overload,$(UNIT_SEARCH_CASES)),\
   $(eval $(call unit_case,search$(lanes)_$(case)_frame23,search$(lanes),+case=$(case) +frame=23 +verilator+seed+1))))
 
 $(eval $(call unit_case,periphery,periphery,+verilator+seed+1))
 
 $(eval $(call unit_case,despreader_break,despreader,+case=break +verilator+seed+1))
 
-UNIT_RESULTS = $(patsubst %,$(UNIT)/rtl/%.result,$(UNIT_CASES))
+UNIT_RESULTS = $(patsubst %,$(UNIT)/rtl/%.result,$(UNIT_CASES)) $(UNIT)/rtl/search2_elaboration.result
+
+# The partition at LANES = 2 must stop elaboration with its message.  The
+# build runs without -Wno-fatal, under which the message is only a warning.
+UNIT_LANES2_MESSAGE = search: LANES = 2 is not supported, only 3 or 4 lanes search eight bins
+
+$(UNIT)/rtl/search2_elaboration.result: $(wildcard rtl/*.sv) tests/unit/unit.mk FORCE
+	@mkdir -p $(@D)/search2_elaboration
+	@rm -f $@
+	@start=$$(date +%s); \
+	 $(VERILATOR) --lint-only --timing -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module search -GLANES=2 \
+	   -y rtl $(addprefix -v ,$(UNIT_MODELS)) rtl/tukuche_pkg.sv rtl/search.sv \
+	   > $(UNIT)/rtl/search2_elaboration.log 2>&1; code=$$?; \
+	 seconds=$$(( $$(date +%s) - start )); \
+	 if [ $$code -eq 0 ]; then verdict="failed, LANES = 2 elaborated"; \
+	 elif ! grep -qF '$(UNIT_LANES2_MESSAGE)' $(UNIT)/rtl/search2_elaboration.log; then verdict="failed, no LANES message"; \
+	 else verdict=passed; fi; \
+	 echo "$$seconds $$verdict" > $@
 
 # $(call unit_run,variant,case): the case's result file holds its verdict and
 # seconds; a failing case still makes its result, so that every case runs
