@@ -29,7 +29,7 @@ module adc_fifo (
     return binary;
   endfunction
 
-  logic [19:0] memory [16];
+  logic [15:0][19:0] memory;
 
   logic [4:0] write_binary;
   logic [4:0] write_gray;
@@ -73,9 +73,13 @@ module adc_fifo (
       .gclk        (word_clk)
     );
 
+    logic [19:0] word;
+
     always_ff @(posedge word_clk) begin
-      memory[w] <= write_data;
+      word <= write_data;
     end
+
+    assign memory[w] = word;
   end
 
   // ---------------------------------------------------------------------------
