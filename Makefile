@@ -58,6 +58,7 @@ include tests/unit/lane_lockstep.mk
 include tests/unit/channelizer_lockstep.mk
 include tests/unit/top_lockstep.mk
 include tests/unit/search_lockstep.mk
+include tests/compare/compare.mk
 
 # ============================================================================
 # Levels
@@ -275,12 +276,12 @@ include tools/equivalence.mk
 # result and time to $(BUILD)/ci/steps.txt.  The sign-off configurations name
 # build/, so CI runs there.
 CI_SIGNOFF ?= lock,design,bench,coverage,mutants
-CI_STEPS    = tools signoff-search signoff-tukuche bench-sim flow-search flow-tukuche early-search early-tukuche \
+CI_STEPS    = tools signoff-search signoff-tukuche bench-sim compare flow-search flow-tukuche early-search early-tukuche \
               floorplan equivalence
 CI_MAKE     = $(MAKE) --no-print-directory PARTITION_VIEWS=placed
 
 .PHONY: ci ci-flow ci-steps $(addprefix ci-,$(CI_STEPS))
-ci: ci-tools ci-signoff-search ci-signoff-tukuche ci-bench-sim ci-flow
+ci: ci-tools ci-signoff-search ci-signoff-tukuche ci-bench-sim ci-compare ci-flow
 ci-flow: ci-flow-search ci-flow-tukuche ci-early-search ci-early-tukuche ci-floorplan ci-equivalence
 ci-steps:
 	@echo $(CI_STEPS)
@@ -307,6 +308,9 @@ ci-signoff-tukuche:
 
 ci-bench-sim:
 	$(call ci_step,bench-sim,$(MAKE) --no-print-directory bench_sim)
+
+ci-compare:
+	$(call ci_step,compare,$(MAKE) --no-print-directory compare)
 
 ci-flow-search:
 	$(call ci_step,flow-search,$(CI_MAKE) search_global)
@@ -342,7 +346,7 @@ clean:
 # Every step runs, each logs to $(SIGNOFF_LOGS)/STEP.log and adds its result
 # to steps.txt there; the target fails if any step did.
 SIGNOFF_CHIP = tukuche
-SIGNOFF_STEPS = layout signoff-search signoff-$(SIGNOFF_CHIP) synth-area bench-sim keepout adc-supply-em adc-supply-net tm2 ir-split \
+SIGNOFF_STEPS = layout signoff-search signoff-$(SIGNOFF_CHIP) synth-area bench-sim compare lockstep keepout adc-supply-em adc-supply-net tm2 ir-split \
                 utilization clocks flat-func-slow flat-func-typical flat-func-fast flat-shift-slow flat-shift-typical \
                 flat-shift-fast port-func-slow port-func-typical port-func-fast port-shift-slow port-shift-typical \
                 port-shift-fast scan-shift startup pad-list handoff unit breaks
@@ -394,6 +398,8 @@ signoff:
 	$(call signoff_step,signoff-$(SIGNOFF_CHIP),signoff run signoff/$(SIGNOFF_CHIP).toml -j $(THREADS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,synth-area,$(MAKE) --no-print-directory synth_area)
 	$(call signoff_step,bench-sim,$(MAKE) --no-print-directory bench_sim)
+	$(call signoff_step,compare,$(MAKE) --no-print-directory compare-release)
+	$(call signoff_step,lockstep,$(MAKE) --no-print-directory -k lane-lockstep channelizer-lockstep top-lockstep search-lockstep)
 	$(call signoff_step,keepout,$(PYTHON) scripts/check_keepout.py --def $(FINAL_CHIP).def --gds $(FINAL_CHIP).gds --build $(BUILD))
 	$(call signoff_step,adc-supply-em,$(PYTHON) scripts/check_adc_supply_em.py --def $(FINAL_CHIP).def --build $(BUILD))
 	$(call signoff_step,adc-supply-net,$(PYTHON) scripts/check_adc_supply_net.py --def $(FINAL_CHIP).def --lvs $(CHIP_SIGNOFF)/lvs --build $(BUILD))

@@ -156,7 +156,9 @@ module search_tb;
         if (!$value$plusargs("frame=%d", frame_clocks)) begin
             frame_clocks = 24;
         end
-        folder = "tests/cases/search/";
+        if (!$value$plusargs("folder=%s", folder)) begin
+            folder = "tests/cases/search/";
+        end
         for (int w = 0; w < 19; w++) begin
             config_word[w] = 32'd0;
         end

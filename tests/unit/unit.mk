@@ -88,6 +88,12 @@ $(foreach lanes,3 4,$(foreach case,$(UNIT_SEARCH_CASES),\
 $(foreach lanes,3 4,$(foreach case,$(filter-out overload,$(UNIT_SEARCH_CASES)),\
   $(eval $(call unit_case,search$(lanes)_$(case)_frame23,search$(lanes),+case=$(case) +frame=23 +verilator+seed+1))))
 
+# Equal peak values across two phases, across the two accumulator words of
+# one phase, and both, from tests/compare/tie_cases.py
+UNIT_TIE_CASES = ties_phase ties_word ties_both
+$(foreach lanes,3 4,$(foreach case,$(UNIT_TIE_CASES),\
+  $(eval $(call unit_case,search$(lanes)_$(case),search$(lanes),+case=$(case) +folder=tests/cases/compare/ +verilator+seed+1))))
+
 $(eval $(call unit_case,periphery,periphery,+verilator+seed+1))
 
 $(eval $(call unit_case,despreader_break,despreader,+case=break +verilator+seed+1))
@@ -95,19 +101,24 @@ $(eval $(call unit_case,despreader_break,despreader,+case=break +verilator+seed+
 UNIT_RESULTS = $(patsubst %,$(UNIT)/rtl/%.result,$(UNIT_CASES)) $(UNIT)/rtl/search2_elaboration.result
 
 # The partition at LANES = 2 must stop elaboration with its message.  The
-# build runs without -Wno-fatal, under which the message is only a warning.
+# lint makes that message alone an error, since -Wno-fatal would demote it and
+# other warnings would stop the lint without it.
 UNIT_LANES2_MESSAGE = search: LANES = 2 is not supported, only 3 or 4 lanes search eight bins
+UNIT_LANES2_LOG     = $(UNIT)/rtl/search2_elaboration.log
 
 $(UNIT)/rtl/search2_elaboration.result: $(wildcard rtl/*.sv) tests/unit/unit.mk FORCE
-	@mkdir -p $(@D)/search2_elaboration
+	@mkdir -p $(@D)
 	@rm -f $@
 	@start=$$(date +%s); \
-	 $(VERILATOR) --lint-only --timing -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module search -GLANES=2 \
-	   -y rtl $(addprefix -v ,$(UNIT_MODELS)) rtl/tukuche_pkg.sv rtl/search.sv \
-	   > $(UNIT)/rtl/search2_elaboration.log 2>&1; code=$$?; \
+	 $(VERILATOR) --lint-only --timing -Wno-fatal -Werror-USERFATAL -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -DFUNCTIONAL \
+	   --top-module search -GLANES=2 -y $(UNIT_RTL_rtl) $(addprefix -v ,$(UNIT_MODELS)) \
+	   $(UNIT_RTL_rtl)/tukuche_pkg.sv $(UNIT_RTL_rtl)/search.sv > $(UNIT_LANES2_LOG) 2>&1; code=$$?; \
 	 seconds=$$(( $$(date +%s) - start )); \
 	 if [ $$code -eq 0 ]; then verdict="failed, LANES = 2 elaborated"; \
-	 elif ! grep -qF '$(UNIT_LANES2_MESSAGE)' $(UNIT)/rtl/search2_elaboration.log; then verdict="failed, no LANES message"; \
+	 elif ! grep '^%Error-USERFATAL: ' $(UNIT_LANES2_LOG) | grep -qF '$(UNIT_LANES2_MESSAGE)'; then \
+	   verdict="failed, no LANES message"; \
+	 elif grep '^%Error' $(UNIT_LANES2_LOG) | grep -qv -e '^%Error-USERFATAL: ' -e '^%Error: Exiting due to'; then \
+	   verdict="failed, other elaboration errors"; \
 	 else verdict=passed; fi; \
 	 echo "$$seconds $$verdict" > $@
 
