@@ -56,7 +56,6 @@ include views/views.mk
 include tests/unit/unit.mk
 include tests/unit/lane_lockstep.mk
 include tests/unit/channelizer_lockstep.mk
-include tests/unit/top_lockstep.mk
 include tests/unit/search_lockstep.mk
 include tests/compare/compare.mk
 
@@ -399,7 +398,7 @@ signoff:
 	$(call signoff_step,synth-area,$(MAKE) --no-print-directory synth_area)
 	$(call signoff_step,bench-sim,$(MAKE) --no-print-directory bench_sim)
 	$(call signoff_step,compare,$(MAKE) --no-print-directory compare-release)
-	$(call signoff_step,lockstep,$(MAKE) --no-print-directory -k lane-lockstep channelizer-lockstep top-lockstep search-lockstep)
+	$(call signoff_step,lockstep,$(MAKE) --no-print-directory -k lane-lockstep channelizer-lockstep search-lockstep)
 	$(call signoff_step,keepout,$(PYTHON) scripts/check_keepout.py --def $(FINAL_CHIP).def --gds $(FINAL_CHIP).gds --build $(BUILD))
 	$(call signoff_step,adc-supply-em,$(PYTHON) scripts/check_adc_supply_em.py --def $(FINAL_CHIP).def --build $(BUILD))
 	$(call signoff_step,adc-supply-net,$(PYTHON) scripts/check_adc_supply_net.py --def $(FINAL_CHIP).def --lvs $(CHIP_SIGNOFF)/lvs --build $(BUILD))

@@ -51,7 +51,6 @@ Port                    Width  Dir   Function
 ======================  =====  ====  ======================================================
 ``clk``                 1      in    core clock, 120 MHz
 ``rst_n``               1      in    asynchronous reset, active low (pad or soft reset)
-``scan_en``             1      in    scan shift enable, test enable of every clock gate
 ``cfg_enable``          1      in    detections are taken only while 1
 ``cfg_channel_mask``    8      in    bit c set: detections of channel c are taken
 ``det_valid``           1      in    one-clock detection event

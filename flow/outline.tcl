@@ -10,9 +10,9 @@
 # ============================================================================
 
 # Die and core size.  The core corners go on the site and row grid.
-set die_side                2616.0
-set core_width              1915.20
-set core_height             1912.68
+set die_side                2630.0
+set core_width              1929.60
+set core_height             1927.80
 
 # Die edge to core edge on each side: seal-ring offset, bond pad, pad cell,
 # then a core ring band a side
@@ -33,12 +33,12 @@ set ring_spacing               6.0
 set ring_clearance             4.0
 
 # Sixteen pad sites a side, evenly spread between the corner cells
-set pad_pitch                124.75
+set pad_pitch                125.625
 
 # Sizing basis: flat utilization of the routed chip, and the growth of each
 # level's cells up to routing
 set flat_utilization           0.52
-set own_growth                 0.14
+set own_growth                 0.11
 set partition_growth           0.05
 
 # ============================================================================

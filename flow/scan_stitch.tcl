@@ -223,6 +223,50 @@ foreach entry [lsort -integer -index 1 $by_height] strip $strips {
   lset order [lindex $entry 0] $strip
 }
 
+# A synchronizer stage must follow a flop of its own clock root in its
+# chain.  Placement can leave a stage in a strip that holds no other flop of
+# its root (the ADC reset synchronizer beside the west channel, in a strip
+# of core_clk flops), so such a stage moves to the strip with the most flops
+# of its root.
+for {set chain 0} {$chain < $chains} {incr chain} {
+  foreach flop [lindex $order $chain] {
+    if {![is_synchronizer $flop]} {
+      continue
+    }
+    set root [clock_root $flop]
+    set best -1
+    set best_count 0
+    for {set other 0} {$other < $chains} {incr other} {
+      set count 0
+      foreach member [lindex $order $other] {
+        if {![is_synchronizer $member] && [clock_root $member] eq $root} {
+          incr count
+        }
+      }
+      if {$count > $best_count} {
+        set best $other
+        set best_count $count
+      }
+    }
+    if {$best < 0} {
+      error "scan stitch: no chain holds a flop of the clock root of [$flop getName]"
+    }
+    set own 0
+    foreach member [lindex $order $chain] {
+      if {![is_synchronizer $member] && [clock_root $member] eq $root} {
+        incr own
+      }
+    }
+    if {$own == 0} {
+      set strip [lindex $order $chain]
+      set index [lsearch -exact $strip $flop]
+      lset order $chain [lreplace $strip $index $index]
+      lset order $best [concat [lindex $order $best] [list $flop]]
+      puts "scan stitch: [plain_name $flop] moves from chain $chain to chain $best, beside the flops of its clock root"
+    }
+  }
+}
+
 set list [open $::env(RESULTS)/scan_chains.txt w]
 puts $list [format "# %-6s %-9s %-18s %s" chain position cell instance]
 

@@ -3,8 +3,6 @@
 // ----------------------------------------------------------------------------
 
 module adc_fifo (
-  input  logic        scan_en,
-
   // write side
   input  logic        write_clk,
   input  logic        write_rst_n,
@@ -29,7 +27,7 @@ module adc_fifo (
     return binary;
   endfunction
 
-  logic [15:0][19:0] memory;
+  logic [19:0] memory [16];
 
   logic [4:0] write_binary;
   logic [4:0] write_gray;
@@ -47,39 +45,24 @@ module adc_fifo (
   // Write side
   // ---------------------------------------------------------------------------
 
-  // The write side keeps only its Gray pointer and decodes it, since adc_clk
-  // leaves ample time.
-  assign write_binary      = gray_to_binary(write_gray);
   assign write_full        = (write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]});
   assign write_push        = write_request && !write_full;
   assign write_binary_next = write_binary + 5'd1;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_gray <= 5'd0;
+      write_binary <= 5'd0;
+      write_gray   <= 5'd0;
     end else if (write_push) begin
-      write_gray <= write_binary_next ^ (write_binary_next >> 1);
+      write_binary <= write_binary_next;
+      write_gray   <= write_binary_next ^ (write_binary_next >> 1);
     end
   end
 
-  // one clock gate per word instead of twenty hold multiplexers
-  for (genvar w = 0; w < 16; w++) begin : g_word
-    logic word_clk;
-
-    clock_gate u_word_gate (
-      .clk         (write_clk),
-      .enable      (write_push && (write_binary[3:0] == w)),
-      .test_enable (scan_en),
-      .gclk        (word_clk)
-    );
-
-    logic [19:0] word;
-
-    always_ff @(posedge word_clk) begin
-      word <= write_data;
+  always_ff @(posedge write_clk) begin
+    if (write_push) begin
+      memory[write_binary[3:0]] <= write_data;
     end
-
-    assign memory[w] = word;
   end
 
   // ---------------------------------------------------------------------------

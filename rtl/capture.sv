@@ -7,7 +7,6 @@ module capture (
   input  logic        adc_rst_n,
   input  logic        core_clk,
   input  logic        read_rst_n,
-  input  logic        scan_en,
 
   input  logic [9:0]  adc_data_i,
   input  logic [9:0]  adc_data_q,
@@ -39,7 +38,6 @@ module capture (
   );
 
   adc_fifo u_fifo (
-    .scan_en       (scan_en),
     .write_clk     (adc_clk),
     .write_rst_n   (adc_rst_n),
     .write_request (enable_synced),

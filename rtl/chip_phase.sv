@@ -12,31 +12,31 @@ module chip_phase (
     output logic [4:0] out_sector
 );
 
-    // valid through the three stages
-    logic fold_valid;
-    logic sector_valid;
+    // magnitudes and signs
+    logic       magnitude_valid;
+    logic [7:0] magnitude_i;
+    logic [7:0] magnitude_q;
+    logic       magnitude_negative_i;
+    logic       magnitude_negative_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fold_valid <= 1'b0;
-            sector_valid <= 1'b0;
-            out_valid <= 1'b0;
+            magnitude_valid <= 1'b0;
         end else begin
-            fold_valid <= in_valid;
-            sector_valid <= fold_valid;
-            out_valid <= sector_valid;
+            magnitude_valid <= in_valid;
         end
     end
 
-    // magnitudes and signs
-    logic [7:0] magnitude_i;
-    logic [7:0] magnitude_q;
+    always_ff @(posedge clk) begin
+        magnitude_i <= in_i[7] ? 8'(-in_i) : in_i;
+        magnitude_q <= in_q[7] ? 8'(-in_q) : in_q;
+        magnitude_negative_i <= in_i[7];
+        magnitude_negative_q <= in_q[7];
+    end
 
-    assign magnitude_i = in_i[7] ? 8'(-in_i) : in_i;
-    assign magnitude_q = in_q[7] ? 8'(-in_q) : in_q;
-
-    // folding into the first octant, registered
+    // folding into the first octant
     logic       upper;
+    logic       fold_valid;
     logic [7:0] fold_low;
     logic [7:0] fold_high;
     logic       fold_upper;
@@ -45,12 +45,20 @@ module chip_phase (
 
     assign upper = magnitude_q >= magnitude_i;
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fold_valid <= 1'b0;
+        end else begin
+            fold_valid <= magnitude_valid;
+        end
+    end
+
     always_ff @(posedge clk) begin
         fold_low <= upper ? magnitude_i : magnitude_q;
         fold_high <= upper ? magnitude_q : magnitude_i;
         fold_upper <= upper;
-        fold_negative_i <= in_i[7];
-        fold_negative_q <= in_q[7];
+        fold_negative_i <= magnitude_negative_i;
+        fold_negative_q <= magnitude_negative_q;
     end
 
     // ratio thresholds near tan 11.25, 22.5 and 33.75 degrees
@@ -74,13 +82,16 @@ module chip_phase (
     assign octant = fold_upper ? 3'd7 - fine : fine;
     assign mirror = fold_negative_i ^ fold_negative_q;
 
-    // The sector is found in the second stage, so only its five bits pass
-    // the third, which keeps the unit's latency.
-    logic [4:0] sector;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+        end else begin
+            out_valid <= fold_valid;
+        end
+    end
 
     always_ff @(posedge clk) begin
-        sector <= {fold_negative_q, mirror, mirror ? ~octant : octant};
-        out_sector <= sector;
+        out_sector <= {fold_negative_q, mirror, mirror ? ~octant : octant};
     end
 
 endmodule

@@ -5,7 +5,6 @@
 module despreader (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
     input  logic        cfg_enable,
     input  logic [7:0]  cfg_channel_mask,
 
@@ -70,6 +69,7 @@ module despreader (
     logic [1:0]  next_state;
     logic [8:0]  next_first;
     logic [6:0]  next_counter;
+    logic        next_seven;
     logic [1:0]  next_track;
     logic        next_nibble_valid;
     logic [3:0]  next_nibble;
@@ -80,6 +80,7 @@ module despreader (
     logic [2:0]  bin [8];
     logic [15:0] peak [8];
     logic [6:0]  counter [8];
+    logic        seven [8];
     logic [1:0]  track [8];
     logic        nibble_valid [8];
     logic [3:0]  nibble [8];
@@ -89,7 +90,6 @@ module despreader (
         despread_context u_context (
             .clk               (clk),
             .rst_n             (rst_n),
-            .scan_en           (scan_en),
             .load              (load[c]),
             .begin_frame       (begin_frame[c]),
             .next_state        (next_state),
@@ -97,6 +97,7 @@ module despreader (
             .next_bin          (event_bin),
             .next_peak         (event_peak),
             .next_counter      (next_counter),
+            .next_seven        (next_seven),
             .next_track        (next_track),
             .next_nibble_valid (next_nibble_valid),
             .next_nibble       (next_nibble),
@@ -106,6 +107,7 @@ module despreader (
             .bin               (bin[c]),
             .peak              (peak[c]),
             .counter           (counter[c]),
+            .seven             (seven[c]),
             .track             (track[c]),
             .nibble_valid      (nibble_valid[c]),
             .nibble            (nibble[c]),
@@ -143,20 +145,13 @@ module despreader (
         end
     end
 
-    logic event_clk;
-
-    clock_gate u_event_gate (
-        .clk         (clk),
-        .enable      (det_valid),
-        .test_enable (scan_en),
-        .gclk        (event_clk)
-    );
-
-    always_ff @(posedge event_clk) begin
-        event_channel <= det_channel;
-        event_tag <= det_tag;
-        event_bin <= det_bin;
-        event_peak <= det_peak;
+    always_ff @(posedge clk) begin
+        if (det_valid) begin
+            event_channel <= det_channel;
+            event_tag <= det_tag;
+            event_bin <= det_bin;
+            event_peak <= det_peak;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -300,7 +295,6 @@ module despreader (
     symbol_engine u_engine (
         .clk           (clk),
         .rst_n         (rst_n),
-        .scan_en       (scan_en),
         .start         (engine_start),
         .start_channel (scan),
         .start_first   (sel_first),
@@ -351,9 +345,6 @@ module despreader (
         end
     end
 
-    // The nibble holds the last symbol in SFD search, and a detection clears
-    // it, so a symbol 7 before this one is a nibble of 7.
-    assign sel_seven = sel_nibble == 4'h7;
     assign sfd_found = symbol == 4'hA && sel_seven;
     assign symbol_allowed = symbol == 4'h0 || symbol == 4'h7 || symbol == 4'hA;
     assign false_alarm = sel_state == SEARCH && !sfd_found && (!symbol_allowed || sel_counter == SFD_SYMBOLS - 7'd1);
@@ -368,6 +359,7 @@ module despreader (
         next_state = sel_state;
         next_first = sel_first + advance;
         next_counter = sel_counter + 7'd1;
+        next_seven = symbol == 4'h7;
         next_track = track_after;
         next_nibble_valid = !sel_nibble_valid;
         next_nibble = symbol;
@@ -377,9 +369,9 @@ module despreader (
             next_state = SEARCH;
             next_first = event_tag + 9'd1;
             next_counter = 7'd0;
+            next_seven = 1'b0;
             next_track = 2'b00;
             next_nibble_valid = 1'b0;
-            next_nibble = 4'h0;
             next_header_done = 1'b0;
         end else if (!job_active) begin
             next_state = IDLE;
@@ -424,75 +416,49 @@ module despreader (
     assign sel_begin = accept && event_channel == scan;
     assign sel_load = sel_begin || apply;
 
-    // A load and a scan step never fall in one clock, so the early load
-    // selects the data and the later scan step reaches only the gates. The
-    // gate of sel_state is also open in reset, as the contexts' load gates are.
-    logic select_clk;
-    logic first_clk;
-    logic bin_clk;
-
-    clock_gate u_select_gate (
-        .clk         (clk),
-        .enable      (scan_step || sel_load || !rst_n),
-        .test_enable (scan_en),
-        .gclk        (select_clk)
-    );
-
-    clock_gate u_first_gate (
-        .clk         (clk),
-        .enable      (break_cancel || scan_step || sel_load),
-        .test_enable (scan_en),
-        .gclk        (first_clk)
-    );
-
-    clock_gate u_bin_gate (
-        .clk         (clk),
-        .enable      (scan_step || sel_begin),
-        .test_enable (scan_en),
-        .gclk        (bin_clk)
-    );
-
-    always_ff @(posedge select_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sel_state <= IDLE;
+        end else if (scan_step) begin
+            sel_state <= state[scan_next];
         end else if (sel_load) begin
             sel_state <= next_state;
-        end else begin
-            sel_state <= state[scan_next];
         end
     end
 
-    always_ff @(posedge first_clk) begin
+    always_ff @(posedge clk) begin
         if (break_cancel) begin
             sel_first <= abandon_start;
+        end else if (scan_step) begin
+            sel_first <= first[scan_next];
         end else if (sel_load) begin
             sel_first <= next_first;
-        end else begin
-            sel_first <= first[scan_next];
         end
     end
 
-    always_ff @(posedge select_clk) begin
-        if (sel_load) begin
-            sel_counter <= next_counter;
-            sel_track <= next_track;
-            sel_nibble_valid <= next_nibble_valid;
-            sel_nibble <= next_nibble;
-            sel_header_done <= next_header_done;
-        end else begin
+    always_ff @(posedge clk) begin
+        if (scan_step) begin
             sel_counter <= counter[scan_next];
+            sel_seven <= seven[scan_next];
             sel_track <= track[scan_next];
             sel_nibble_valid <= nibble_valid[scan_next];
             sel_nibble <= nibble[scan_next];
             sel_header_done <= header_done[scan_next];
+        end else if (sel_load) begin
+            sel_counter <= next_counter;
+            sel_seven <= next_seven;
+            sel_track <= next_track;
+            sel_nibble_valid <= next_nibble_valid;
+            sel_nibble <= next_nibble;
+            sel_header_done <= next_header_done;
         end
     end
 
-    always_ff @(posedge bin_clk) begin
-        if (sel_begin) begin
-            sel_bin <= event_bin;
-        end else begin
+    always_ff @(posedge clk) begin
+        if (scan_step) begin
             sel_bin <= bin[scan_next];
+        end else if (sel_begin) begin
+            sel_bin <= event_bin;
         end
     end
 
@@ -512,42 +478,17 @@ module despreader (
         end
     end
 
-    // Only the fields that vary are registered. A DETECT record has six bytes
-    // and every other record two, the type fits in three bits, and the bits
-    // between the fields are zero.
-    logic        record_long;
-    logic [2:0]  record_type;
-    logic [2:0]  record_channel;
-    logic [7:0]  record_payload;
-    logic [8:0]  record_tag;
-    logic [15:0] record_peak;
-
     always_ff @(posedge clk) begin
         if (accept) begin
-            record_long <= 1'b1;
-            record_type <= TYPE_DETECT[2:0];
-            record_channel <= event_channel;
-            record_payload <= {5'd0, event_bin};
-            record_tag <= event_tag;
-            record_peak <= event_peak;
+            rec_count <= 3'd6;
+            rec_bytes <= {event_peak[7:0], event_peak[15:8], event_tag[7:0], 7'd0, event_tag[8], 5'd0, event_bin, TYPE_DETECT, 1'b0, event_channel};
         end else if (apply && byte_done) begin
-            record_long <= 1'b0;
-            record_type <= sel_header_done ? TYPE_DATA[2:0] : TYPE_PHR[2:0];
-            record_channel <= scan;
-            record_payload <= octet;
-            record_tag <= 9'd0;
-            record_peak <= 16'd0;
+            rec_count <= 3'd2;
+            rec_bytes <= {32'd0, octet, sel_header_done ? TYPE_DATA : TYPE_PHR, 1'b0, scan};
         end else begin
-            record_long <= 1'b0;
-            record_type <= TYPE_END[2:0];
-            record_channel <= scan;
-            record_payload <= {7'd0, close_frame};
-            record_tag <= 9'd0;
-            record_peak <= 16'd0;
+            rec_count <= 3'd2;
+            rec_bytes <= {32'd0, 7'd0, close_frame, TYPE_END, 1'b0, scan};
         end
     end
-
-    assign rec_count = {record_long, 2'b10};
-    assign rec_bytes = {record_peak[7:0], record_peak[15:8], record_tag[7:0], 7'd0, record_tag[8], record_payload, 1'b0, record_type, 1'b0, record_channel};
 
 endmodule

@@ -5,7 +5,6 @@
 module history_port (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
 
   // channel samples
   input  logic              smp_valid,
@@ -36,9 +35,10 @@ module history_port (
   logic [3:0][2:0]  sample_channel;
   logic [3:0][8:0]  sample_tag;
   logic [3:0][15:0] sample_data;
-  logic [15:0]      even_sample [8];
+  logic [7:0][15:0] even_sample;
 
-  logic             write_channel_odd;
+  logic             write_valid;
+  logic [2:0]       write_channel;
   logic [7:0]       write_chip;
   logic [31:0]      write_data;
 
@@ -77,23 +77,10 @@ module history_port (
   // Sample pairing
   // ---------------------------------------------------------------------------
 
-  // one clock gate per channel instead of sixteen hold multiplexers
-  for (genvar c = 0; c < 8; c++) begin : g_even
-    logic        even_clk;
-    logic [15:0] even_held;
-
-    clock_gate u_even_gate (
-      .clk         (clk),
-      .enable      (sample_valid[3] && !sample_tag[3][0] && (sample_channel[3] == c)),
-      .test_enable (scan_en),
-      .gclk        (even_clk)
-    );
-
-    always_ff @(posedge even_clk) begin
-      even_held <= sample_data[3];
+  always_ff @(posedge clk) begin
+    if (sample_valid[3] && !sample_tag[3][0]) begin
+      even_sample[sample_channel[3]] <= sample_data[3];
     end
-
-    assign even_sample[c] = even_held;
   end
 
   // The write's SRAM is decoded ahead into one flop per SRAM, because the
@@ -108,21 +95,14 @@ module history_port (
     end
   end
 
-  // The write's SRAM is in write_hit, so only the channel within its pair is
-  // kept here.
-  logic write_clk;
+  assign write_valid = |write_hit;
 
-  clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (sample_valid[3] && sample_tag[3][0]),
-    .test_enable (scan_en),
-    .gclk        (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    write_channel_odd <= sample_channel[3][0];
-    write_chip        <= sample_tag[3][8:1];
-    write_data        <= {sample_data[3], even_sample[sample_channel[3]]};
+  always_ff @(posedge clk) begin
+    if (sample_valid[3] && sample_tag[3][0]) begin
+      write_channel <= sample_channel[3];
+      write_chip    <= sample_tag[3][8:1];
+      write_data    <= {sample_data[3], even_sample[sample_channel[3]]};
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -134,7 +114,7 @@ module history_port (
     assign sram_enable[k] = write_hit[k] || read_hit[k];
     assign sram_write[k]  = write_hit[k];
     assign sram_read[k]   = read_hit[k];
-    assign sram_addr[k]   = write_hit[k] ? {write_channel_odd, write_chip} : hist_rd_addr[8:0];
+    assign sram_addr[k]   = write_hit[k] ? {write_channel[0], write_chip} : hist_rd_addr[8:0];
     assign sram_wdata[k]  = write_data;
   end
 
@@ -144,7 +124,7 @@ module history_port (
     if (!rst_n) begin
       hist_written_tag   <= 9'd0;
       hist_written_valid <= 1'b0;
-    end else if (write_hit[3] && write_channel_odd) begin
+    end else if (write_valid && (write_channel == 3'd7)) begin
       hist_written_tag   <= {write_chip, 1'b1};
       hist_written_valid <= 1'b1;
     end

@@ -5,7 +5,6 @@
 module record_fifo (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // records from the despreader
   input  logic        rec_valid,
@@ -25,7 +24,7 @@ module record_fifo (
   localparam logic [3:0] TYPE_END = 4'd4;
 
   // eight byte lanes of eight rows, each entry a byte and its last flag
-  logic [8:0] storage [8][8];
+  logic [7:0][7:0][8:0] storage;
 
   logic [6:0]   write_pointer;
   logic [6:0]   read_pointer;
@@ -72,23 +71,12 @@ module record_fifo (
     assign lane_write = accept && (offset < rec_count);
     assign lane_last  = (offset == rec_count - 3'd1);
 
-    // one clock gate per entry instead of nine hold multiplexers
     for (genvar r = 0; r < 8; r++) begin : g_row
-      logic       entry_clk;
-      logic [8:0] entry;
-
-      clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (lane_write && (row == r)),
-        .test_enable (scan_en),
-        .gclk        (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        entry <= {lane_last, rotated[8 * lane +: 8]};
+      always_ff @(posedge clk) begin
+        if (lane_write && (row == r)) begin
+          storage[r][lane] <= {lane_last, rotated[8 * lane +: 8]};
+        end
       end
-
-      assign storage[r][lane] = entry;
     end
   end
 

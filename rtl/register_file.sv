@@ -5,7 +5,6 @@
 module register_file (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // ring access
   input  logic        reg_request,
@@ -110,8 +109,7 @@ module register_file (
 
   logic [3:0]  reset_active;
   logic [3:0]  reset_running;
-  logic [3:0]  reset_start;
-  logic [3:0]  reset_length;
+  logic [3:0][3:0] reset_count;
 
   // ---------------------------------------------------------------------------
   // Access decode
@@ -128,93 +126,33 @@ module register_file (
   // Settings
   // ---------------------------------------------------------------------------
 
-  // One clock gate per register instead of hold multiplexers. Each gate is
-  // also open while rst_n is low, so that its flops see clock edges in reset,
-  // which a simulator needs to apply a reset that is low from the start.
-  logic ctrl_clk;
-  logic search_cfg_clk;
-  logic detect_cfg_clk;
-  logic irq_mask_clk;
-  logic scratch_clk;
-
-  clock_gate u_ctrl_gate (
-    .clk         (clk),
-    .enable      (write_select[ADDR_CTRL[3:0]] || !rst_n),
-    .test_enable (scan_en),
-    .gclk        (ctrl_clk)
-  );
-
-  clock_gate u_search_cfg_gate (
-    .clk         (clk),
-    .enable      (write_select[ADDR_SEARCH_CFG[3:0]] || !rst_n),
-    .test_enable (scan_en),
-    .gclk        (search_cfg_clk)
-  );
-
-  clock_gate u_detect_cfg_gate (
-    .clk         (clk),
-    .enable      (write_select[ADDR_DETECT_CFG[3:0]] || !rst_n),
-    .test_enable (scan_en),
-    .gclk        (detect_cfg_clk)
-  );
-
-  clock_gate u_irq_mask_gate (
-    .clk         (clk),
-    .enable      (write_select[ADDR_IRQ_MASK[3:0]] || !rst_n),
-    .test_enable (scan_en),
-    .gclk        (irq_mask_clk)
-  );
-
-  clock_gate u_scratch_gate (
-    .clk         (clk),
-    .enable      (write_select[ADDR_SCRATCH[3:0]] || !rst_n),
-    .test_enable (scan_en),
-    .gclk        (scratch_clk)
-  );
-
-  always_ff @(posedge ctrl_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enables      <= 4'h0;
       channel_mask <= 8'hFF;
-    end else begin
-      enables      <= reg_wdata[3:0];
-      channel_mask <= reg_wdata[15:8];
-    end
-  end
-
-  always_ff @(posedge search_cfg_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dwell       <= 2'd3;
-      shift_field <= 3'd2;
-    end else begin
-      dwell       <= reg_wdata[1:0];
-      shift_field <= reg_wdata[6:4];
-    end
-  end
-
-  always_ff @(posedge detect_cfg_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      dwell        <= 2'd3;
+      shift_field  <= 3'd2;
       detect_ratio <= 8'h40;
       detect_floor <= 16'h0100;
+      irq_mask     <= 7'h00;
+      scratch      <= 32'h0;
     end else begin
-      detect_ratio <= reg_wdata[7:0];
-      detect_floor <= reg_wdata[31:16];
-    end
-  end
-
-  always_ff @(posedge irq_mask_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      irq_mask <= 7'h00;
-    end else begin
-      irq_mask <= reg_wdata[6:0];
-    end
-  end
-
-  always_ff @(posedge scratch_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scratch <= 32'h0;
-    end else begin
-      scratch <= reg_wdata;
+      if (write_select[ADDR_CTRL[3:0]]) begin
+        enables      <= reg_wdata[3:0];
+        channel_mask <= reg_wdata[15:8];
+      end
+      if (write_select[ADDR_SEARCH_CFG[3:0]]) begin
+        dwell       <= reg_wdata[1:0];
+        shift_field <= reg_wdata[6:4];
+      end
+      if (write_select[ADDR_DETECT_CFG[3:0]]) begin
+        detect_ratio <= reg_wdata[7:0];
+        detect_floor <= reg_wdata[31:16];
+      end
+      irq_mask <= irq_mask_next;
+      if (write_select[ADDR_SCRATCH[3:0]]) begin
+        scratch <= reg_wdata;
+      end
     end
   end
 
@@ -231,24 +169,23 @@ module register_file (
   // ---------------------------------------------------------------------------
 
   // A unit's reset runs from the write until the unit has left reset, and a
-  // second request during that time is ignored. The resets that one write
-  // starts end together, and the ring brings at most one access in 128
-  // clocks, so a single count times every reset.
+  // second request during that time is ignored.
   assign reset_running = reset_active | unit_in_reset;
-  assign reset_start = (write_select[ADDR_RESET[3:0]] ? reg_wdata[3:0] : 4'h0) & ~reset_running;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_active <= 4'h0;
-      reset_length <= 4'd0;
-    end else if (reset_active != 4'h0) begin
-      reset_length <= reset_length - 4'd1;
-      if (reset_length == 4'd0) begin
-        reset_active <= 4'h0;
+  for (genvar u = 0; u < 4; u++) begin : g_soft_reset
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reset_active[u] <= 1'b0;
+        reset_count[u]  <= 4'd0;
+      end else if (reset_active[u]) begin
+        reset_count[u] <= reset_count[u] - 4'd1;
+        if (reset_count[u] == 4'd0) begin
+          reset_active[u] <= 1'b0;
+        end
+      end else if (write_select[ADDR_RESET[3:0]] && reg_wdata[u] && !reset_running[u]) begin
+        reset_active[u] <= 1'b1;
+        reset_count[u]  <= 4'd15;
       end
-    end else if (reset_start != 4'h0) begin
-      reset_active <= reset_start;
-      reset_length <= 4'd15;
     end
   end
 
@@ -308,23 +245,14 @@ module register_file (
   // Latest detection
   // ---------------------------------------------------------------------------
 
-  logic detect_clk;
-
-  clock_gate u_detect_gate (
-    .clk         (clk),
-    .enable      (det_valid || !rst_n),
-    .test_enable (scan_en),
-    .gclk        (detect_clk)
-  );
-
-  always_ff @(posedge detect_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_channel <= 3'd0;
       last_bin     <= 3'd0;
       last_tag     <= 9'd0;
       last_peak    <= 16'd0;
       last_mean    <= 16'd0;
-    end else begin
+    end else if (det_valid) begin
       last_channel <= det_channel;
       last_bin     <= det_bin;
       last_tag     <= det_tag;

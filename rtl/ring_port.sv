@@ -10,7 +10,6 @@ module ring_port (
 
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        scan_en,
 
   // register access, core_clk
   output logic        reg_request,
@@ -35,9 +34,10 @@ module ring_port (
   endfunction
 
   logic        hunting;
-  logic [6:0]  bit_count;
+  logic [6:0]  ones_count;
+  logic [5:0]  bit_count;
   logic        frame_end;
-  logic [46:0] frame;
+  logic [62:0] frame;
   logic [15:0] check;
 
   logic [3:0]  frame_hop;
@@ -56,9 +56,7 @@ module ring_port (
   logic [3:0]  out_hop;
   logic [31:0] out_data;
   logic [1:0]  out_status;
-  logic [33:0] transmit;
-  logic [46:0] transmit_word;
-  logic [5:0]  transmit_index;
+  logic [46:0] transmit;
   logic [15:0] transmit_crc;
   logic        transmit_bit;
 
@@ -73,72 +71,50 @@ module ring_port (
   // Framing
   // ---------------------------------------------------------------------------
 
-  // A start bit counts only after 64 ones since reset or since the last
-  // frame. The bit counter counts those ones while the line is hunted, and
-  // the bits of the frame while it is received.
+  // A start bit counts only after 64 ones since reset or since the last frame.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      hunting   <= 1'b1;
-      bit_count <= 7'd0;
+      hunting    <= 1'b1;
+      ones_count <= 7'd0;
+      bit_count  <= 6'd0;
     end else if (hunting) begin
       if (ring_in) begin
-        if (!bit_count[6]) begin
-          bit_count <= bit_count + 7'd1;
+        if (!ones_count[6]) begin
+          ones_count <= ones_count + 7'd1;
         end
-      end else if (bit_count[6]) begin
+      end else if (ones_count[6]) begin
         hunting   <= 1'b0;
-        bit_count <= 7'd1;
+        bit_count <= 6'd1;
       end else begin
-        bit_count <= 7'd0;
+        ones_count <= 7'd0;
       end
     end else begin
-      bit_count <= bit_count + 7'd1;
+      bit_count <= bit_count + 6'd1;
       if (frame_end) begin
-        hunting   <= 1'b1;
-        bit_count <= 7'd0;
+        hunting    <= 1'b1;
+        ones_count <= 7'd0;
       end
     end
   end
 
-  assign frame_end = !hunting && (bit_count == 7'd63);
+  assign frame_end = !hunting && (bit_count == 6'd63);
 
-  // Receive shift register, which stops once bit 47 is in and so holds the
-  // fields without the CRC. The CRC residue runs on through the received
-  // CRC field and leaves zero for a good frame.
-  logic frame_clk;
-  logic check_clk;
-
-  clock_gate u_frame_gate (
-    .clk         (ring_clk),
-    .enable      (!hunting && (bit_count <= 7'd47)),
-    .test_enable (scan_en),
-    .gclk        (frame_clk)
-  );
-
-  clock_gate u_check_gate (
-    .clk         (ring_clk),
-    .enable      (!hunting || (!ring_in && bit_count[6])),
-    .test_enable (scan_en),
-    .gclk        (check_clk)
-  );
-
-  always_ff @(posedge frame_clk) begin
-    frame <= {frame[45:0], ring_in};
-  end
-
-  always_ff @(posedge check_clk) begin
+  // Receive shift register and CRC residue. Running the CRC on through the
+  // received CRC field leaves zero for a good frame.
+  always_ff @(posedge ring_clk) begin
     if (!hunting) begin
+      frame <= {frame[61:0], ring_in};
       check <= crc_step(check, ring_in);
-    end else begin
+    end else if (!ring_in && ones_count[6]) begin
       check <= CRC_INIT;
     end
   end
 
-  assign frame_hop     = frame[46:43];
-  assign frame_write   = frame[42];
-  assign frame_address = frame[41:34];
-  assign frame_data    = frame[33:2];
-  assign frame_status  = frame[1:0];
+  assign frame_hop     = frame[62:59];
+  assign frame_write   = frame[58];
+  assign frame_address = frame[57:50];
+  assign frame_data    = frame[49:18];
+  assign frame_status  = frame[17:16];
   assign crc_good      = (check == 16'h0000);
   assign execute       = crc_good && (frame_status == 2'b00) && (frame_hop == 4'd0);
 
@@ -199,39 +175,14 @@ module ring_port (
     end
   end
 
-  // The data and status that may come from the core are taken at the start
-  // slot. The hop, write and address fields stay in the receive register
-  // until the next start bit, which comes after the last field bit has left,
-  // so the bits are picked from both in the order sent.
-  logic transmit_clk;
-
-  clock_gate u_transmit_gate (
-    .clk         (ring_clk),
-    .enable      (slot == SLOT_START),
-    .test_enable (scan_en),
-    .gclk        (transmit_clk)
-  );
-
-  always_ff @(posedge transmit_clk) begin
-    transmit <= {out_data, out_status};
-  end
-
-  assign transmit_word  = {out_hop, frame_write, frame_address, transmit};
-  assign transmit_index = 6'(SLOT_LAST_BIT - slot);
-  always_comb begin
-    if (slot > SLOT_LAST_BIT) begin
-      transmit_bit = transmit_crc[15];
-    end else if (slot > SLOT_START) begin
-      transmit_bit = transmit_word[transmit_index];
-    end else begin
-      transmit_bit = 1'b0;
-    end
-  end
+  assign transmit_bit = (slot <= SLOT_LAST_BIT) ? transmit[46] : transmit_crc[15];
 
   always_ff @(posedge ring_clk) begin
     if (slot == SLOT_START) begin
+      transmit     <= {out_hop, frame_write, frame_address, out_data, out_status};
       transmit_crc <= CRC_INIT;
     end else begin
+      transmit     <= {transmit[45:0], 1'b0};
       transmit_crc <= crc_step(transmit_crc, transmit_bit);
     end
   end
@@ -279,28 +230,16 @@ module ring_port (
     end
   end
 
-  // The request fields cross from the ring domain and keep the request pulse
-  // as the select in front of their flops, the form of a qualified crossing.
   always_ff @(posedge core_clk) begin
     if (request_pulse) begin
       reg_write   <= frame_write;
       reg_address <= frame_address;
       reg_wdata   <= frame_data;
     end
-  end
-
-  logic response_clk;
-
-  clock_gate u_response_gate (
-    .clk         (core_clk),
-    .enable      (reg_request),
-    .test_enable (scan_en),
-    .gclk        (response_clk)
-  );
-
-  always_ff @(posedge response_clk) begin
-    response_data  <= reg_rdata;
-    response_error <= reg_error;
+    if (reg_request) begin
+      response_data  <= reg_rdata;
+      response_error <= reg_error;
+    end
   end
 
 endmodule

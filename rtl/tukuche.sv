@@ -334,7 +334,6 @@ module tukuche (
     .adc_rst_n      (adc_rst_n),
     .core_clk       (core_clk_pad),
     .read_rst_n     (capture_read_rst_n),
-    .scan_en        (scan_en_pad),
     .adc_data_i     (adc_data_i),
     .adc_data_q     (adc_data_q),
     .capture_enable (capture_enable),
@@ -364,7 +363,6 @@ module tukuche (
   history_port u_history_port (
     .clk                (core_clk_pad),
     .rst_n              (history_rst_n),
-    .scan_en            (scan_en_pad),
     .smp_valid          (smp_valid),
     .smp_channel        (smp_channel),
     .smp_tag            (smp_tag),
@@ -486,7 +484,6 @@ module tukuche (
   despreader u_despreader (
     .clk                (core_clk_pad),
     .rst_n              (despread_rst_n),
-    .scan_en            (scan_en_pad),
     .cfg_enable         (despread_enable),
     .cfg_channel_mask   (channel_mask),
     .det_valid          (det_valid),
@@ -519,7 +516,6 @@ module tukuche (
   record_fifo u_record_fifo (
     .clk          (core_clk_pad),
     .rst_n        (record_rst_n),
-    .scan_en      (scan_en_pad),
     .rec_valid    (rec_valid),
     .rec_count    (rec_count),
     .rec_bytes    (rec_bytes),
@@ -559,7 +555,6 @@ module tukuche (
     .ring_out    (ring_out_pad),
     .core_clk    (core_clk_pad),
     .core_rst_n  (register_rst_n),
-    .scan_en     (scan_en_pad),
     .reg_request (reg_request),
     .reg_write   (reg_write),
     .reg_address (reg_address),
@@ -571,7 +566,6 @@ module tukuche (
   register_file u_register_file (
     .clk              (core_clk_pad),
     .rst_n            (register_rst_n),
-    .scan_en          (scan_en_pad),
     .reg_request      (reg_request),
     .reg_write        (reg_write),
     .reg_address      (reg_address),

@@ -59,7 +59,7 @@ reason = "Gray-coded read pointer, one two-flop synchronizer a bit into adc_clk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_capture.u_fifo.g_word*"]
+from   = ["u_capture.u_fifo.memory"]
 to     = ["u_channelizer.u_filter.history"]
 reason = "FIFO words, read by the core pointer only once the synchronized write pointer counts them"
 

@@ -81,7 +81,6 @@ module despreader_tb;
     despreader dut (
         .clk                (clk),
         .rst_n              (rst_n),
-        .scan_en            (1'b0),
         .cfg_enable         (cfg_enable),
         .cfg_channel_mask   (cfg_channel_mask),
         .det_valid          (det_valid),

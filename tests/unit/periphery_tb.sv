@@ -233,7 +233,6 @@ module periphery_tb;
     .adc_rst_n      (adc_rst_n),
     .core_clk       (core_clk),
     .read_rst_n     (capture_read_rst_n),
-    .scan_en        (1'b0),
     .adc_data_i     (adc_word),
     .adc_data_q     (~adc_word),
     .capture_enable (capture_enable),
@@ -250,7 +249,6 @@ module periphery_tb;
     .ring_out    (ring_a_out),
     .core_clk    (core_clk),
     .core_rst_n  (register_rst_n),
-    .scan_en     (1'b0),
     .reg_request (reg_request),
     .reg_write   (reg_write),
     .reg_address (reg_address),
@@ -262,7 +260,6 @@ module periphery_tb;
   register_file u_registers_a (
     .clk              (core_clk),
     .rst_n            (register_rst_n),
-    .scan_en          (1'b0),
     .reg_request      (reg_request),
     .reg_write        (reg_write),
     .reg_address      (reg_address),
@@ -300,7 +297,6 @@ module periphery_tb;
   record_fifo u_record_fifo (
     .clk          (core_clk),
     .rst_n        (record_rst_n),
-    .scan_en      (1'b0),
     .rec_valid    (rec_valid),
     .rec_count    (rec_count),
     .rec_bytes    (rec_bytes),
@@ -337,7 +333,6 @@ module periphery_tb;
     .ring_out    (ring_b_out),
     .core_clk    (core_clk),
     .core_rst_n  (register_rst_n),
-    .scan_en     (1'b0),
     .reg_request (reg_b_request),
     .reg_write   (reg_b_write),
     .reg_address (reg_b_address),
@@ -349,7 +344,6 @@ module periphery_tb;
   register_file u_registers_b (
     .clk              (core_clk),
     .rst_n            (register_rst_n),
-    .scan_en          (1'b0),
     .reg_request      (reg_b_request),
     .reg_write        (reg_b_write),
     .reg_address      (reg_b_address),
@@ -407,7 +401,6 @@ module periphery_tb;
   history_port u_history_port (
     .clk                (core_clk),
     .rst_n              (history_rst_n),
-    .scan_en            (1'b0),
     .smp_valid          (smp_valid),
     .smp_channel        (smp_channel),
     .smp_tag            (smp_tag),
