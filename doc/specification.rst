@@ -280,27 +280,28 @@ Core side                                                     about 1,830 um
 The core outline is derived at RTL freeze from the synthesized cell area,
 with every flop counted at its scan twin's area, and the partition's height
 from its own area at 60% placed utilization. Its width is fixed by the lane
-and SRAM row. The following table gives the derivation at release 1.0's RTL
-freeze, whose core the outline still holds.
+and SRAM row. The following table gives the derivation at the RTL freeze of
+release 2.0 (commit 7276123), beside release 1.x's.
 
-============================================================  ==================
-Item                                                          Value
-============================================================  ==================
-Partition cells after scan                                    646,260 um2
-Partition SRAMs (2 x 512 x 64)                                300,205 um2
-Partition placement growth (repair buffers)                   8%
-Partition placed utilization                                  60%
-Partition core width (fixed by the lane and SRAM row)         1,700.16 um
-Partition core height                                         979.02 um
-Chip cells after scan, own                                    552,683 um2
-Growth from scan to routing, chip's own cells                 9% (8.7% measured)
-Partition cells as placed                                     672,885 um2
-Growth from placement to routing, partition                   5% (4.3% measured)
-Macros of both levels (SRAMs and ADC)                         753,484 um2
-Flat utilization of the routed chip                           52%
-Core side, rounded up to 1 um                                 1,992 um
-Chip core on the site and row grid                            1,991.52 x 1,988.28 um
-============================================================  ==================
+============================================================  ======================  ======================
+Item                                                          Release 2.0             Release 1.x
+============================================================  ======================  ======================
+Partition cells after scan                                    578,976 um2             646,260 um2
+Partition SRAMs (2 x 512 x 64)                                300,205 um2             300,205 um2
+Partition placement growth (repair buffers)                   5% (4.8% measured)      8%
+Partition placed utilization                                  60%                     60%
+Partition core width (fixed by the lane and SRAM row)         1,700.16 um             1,700.16 um
+Partition core height                                         892.08 um (236 rows)    979.02 um
+Chip cells after scan, own                                    490,408 um2             552,683 um2
+Growth from scan to routing, chip's own cells                 11% (11.0% measured)    9%
+Partition cells as placed                                     605,743 um2             672,885 um2
+Growth from placement to routing, partition                   5% (4.9% measured)      5%
+Macros of both levels (SRAMs and ADC)                         753,485 um2             753,484 um2
+Flat utilization of the routed chip                           52%                     52%
+Chip core on the site and row grid                            1,929.60 x 1,927.80 um  1,991.52 x 1,988.28 um
+Die side                                                      2,630 um                2,752 um
+Pad pitch                                                     125.625 um              132 um
+============================================================  ======================  ======================
 
 The growth figures are those that the first routed runs measured. The cell
 counts are those of the runs record (about 53,000 cells in place of the
@@ -378,13 +379,13 @@ The following table gives the die for some square cores, their heights
 rounded up to whole rows.
 
 ==================================  ===========  ===========  ===========  ===========
-Item                                1,900 um     1,926 um     1,950 um     held now
+Item                                1,900 um     1,926 um     1,950 um     release 2.0
 ==================================  ===========  ===========  ===========  ===========
-Core on the grid (um)               1,900.32 x   1,926.24 x   1,950.24 x   1,991.52 x
-                                    1,901.34     1,927.80     1,950.48     1,988.28
-Die side (um)                       2,603        2,630        2,653        2,692
-Die area (mm2)                      6.78         6.92         7.04         7.25
-Pad pitch (um)                      123.94       125.63       127.06       129.50
+Core on the grid (um)               1,900.32 x   1,926.24 x   1,950.24 x   1,929.60 x
+                                    1,901.34     1,927.80     1,950.48     1,927.80
+Die side (um)                       2,603        2,630        2,653        2,630
+Die area (mm2)                      6.78         6.92         7.04         6.92
+Pad pitch (um)                      123.94       125.63       127.06       125.625
 ==================================  ===========  ===========  ===========  ===========
 
 A die side of 2,682 um holds a core of up to 1,981.44 x 1,976.94 um.
@@ -406,7 +407,7 @@ South band
    analog team empty.
 
 Middle
-   ``u_search``, 1,720.32 x 1,001.70 um, with ``u_acc0`` and ``u_acc1`` side
+   ``u_search``, 1,720.32 x 914.76 um (1,001.70 um in release 1.x), with ``u_acc0`` and ``u_acc1`` side
    by side along its north edge, pins facing south. The accumulator control
    runs along the SRAMs' pin edge. The placer puts the eight windows across
    the west and centre of the partition and the three lanes in the east,
@@ -434,7 +435,7 @@ least 90 um, the partition, a 20 um gap and the history block (473.40 um).
 Since the capture band and the partition's corner fall on whole rows, a
 core of height H holds a partition outline up to about H - 971 um tall. In
 a core of 1,927.80 um the partition's core may have 247 rows (933.66 um) at
-most, against 979.02 um in release 1.x.
+most; release 2.0's has 236 (892.08 um), against 979.02 um in release 1.x.
 
 6.3 Pad order
 -------------

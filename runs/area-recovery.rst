@@ -184,14 +184,21 @@ Unit                   Release 1.1                 Adopted
 ``ring_port``          854 / 20,982 / 246          585 / 16,820 / 211
 =====================  ==========================  ==========================
 
-Most of the saving comes from one clock gate for each group of enabled
+Most of the saving came from one clock gate for each group of enabled
 flops (test enable on ``scan_en``) in place of a hold multiplexer in front
-of every flop, 130 gates in all. The ring port's frame register stops after
-bit 47 and its transmit register keeps the 34 bits that come from the core,
-the register file has one soft-reset counter in place of four, and the
-despreader drops a redundant flag and its constant record flops. A ring
-port without a transmit register (13,760 um2) was not adopted, since it
-changes a crossing's registers. FIFO depths are unchanged.
+of every flop, 130 gates in all. The ring port's frame register stopped
+after bit 47 and its transmit register kept the 34 bits that come from the
+core, the register file had one soft-reset counter in place of four, and the
+despreader dropped a redundant flag and its constant record flops. Lockstep
+benches held each unit equal to release 1.1's over at least 1,000,000 clocks.
+
+These units were adopted and then taken back (section 6). With 130 clock
+gates at the chip level the chip's clock tree, whose trunk and band taps are
+placed by script, gave gated branches of their own: the project's clock
+report on the routed chip measured 1.634 ns of skew between register clock
+pins against the limit of 0.6 ns, and 3.543 ns of insertion delay against
+3.5 ns. The chip level's units are therefore release 1.1's, and the cut of
+both levels is 10.61% in place of 13.93%.
 
 3.5 Ring margins
 ----------------
@@ -202,3 +209,60 @@ side by side (Tukuche-PS Specification, section 6.1): 60 um seal-ring offset
 (Pad.dR), 70 um bond pad, 180 um pad cell and 40 um band, 350 um a side. The
 ADC's keep-out lies inside the core, so the south side needs no more. The
 30 um a side take 60 um off the die side.
+
+4. Equality with release 1.1
+============================
+
+Every adopted unit keeps release 1.1's behaviour at its ports on every
+clock. The runs that show it are given in the following table; each was
+also seen to fail on a copy with one output delayed by one clock.
+
+=====================================  ==================================================
+Run                                    Result
+=====================================  ==================================================
+``make compare`` (chip bench, 13 runs, 13 of 13 runs equal over 3,403,877 clocks at the
+partition's det\_ and sts\_ ports and   partition's ports and the sample stream (commit
+the channelizer's sample stream)       1691e18); 12 of 12 over 3,098,446 clocks before the
+                                       thirteenth run was added
+``make lane-lockstep``                 2,000,000 clocks, 0 mismatches; four more seeds
+                                       and 10,000,000 clocks, 0
+``make search-lockstep`` (partition    LANES = 3 and 4, 2,000,000 clocks each and four
+with release 1.1's lane)               more seeds of 5,000,000, 0 differences
+``make channelizer-lockstep``          2 x 2,520,000 clocks, 0 mismatches (again after
+                                       the histories took the reset)
+``make top-lockstep``                  six units, at least 1,000,000 clocks each, 0
+                                       mismatches
+=====================================  ==================================================
+
+5. Outline at the RTL freeze
+============================
+
+The RTL was first frozen at commit f69b189, with the chip-level units of
+section 3.4. Their clock gates broke the chip's skew limit (section 3.4), so
+the chip level's own units went back to release 1.1's, and the RTL was
+frozen again at commit 7276123. Both levels then synthesize to
+1,069,384 um2 (partition 578,976, chip 490,408), 10.61% below the baseline.
+The partition's placed cells grew 4.9% to routing (605,743 to 635,122 um2)
+in the trial layouts, and the chip's own units grew 11.0% from synthesis to
+routing (490,408 to 544,242 um2) in a trial layout of this RTL. The outline
+derivation is given in the following table.
+
+============================================================  ==================
+Item                                                          Value
+============================================================  ==================
+Chip's own cells at synthesis, after scan                     490,408 um2
+Chip's own cells routed (growth 0.11)                         544,353 um2
+Partition cells placed (60% of its core, 236 rows)            605,743 um2
+Partition cells routed (growth 0.05)                          636,030 um2
+Macros (six SRAMs and the ADC)                                753,485 um2
+Flat area                                                     1,933,868 um2
+Core at 52% flat                                              3,718,977 um2
+Core on the site and row grid                                 1,929.60 x 1,927.80 um
+Die (margins 350.40 / 351.54 um and 350 um)                   2,630 um square
+Pad pitch ((2,630 - 620) / 16)                                125.625 um
+============================================================  ==================
+
+The trial layout was sized with a growth of 0.10 and a core of 1,926.24 um
+wide, which gave 52.05% flat on the routed chip, so the core took seven
+more sites of width within the same die. The die side is even so that the
+pad pitch lies on the 5 nm grid.
