@@ -266,7 +266,9 @@ The findings are listed in the following table.
        release 2.0's over the chip bench's runs (``make compare``), zero
        differences, seen to fail on a one-clock shift; lockstep unit benches
        of each changed unit against release 1.1's.
-     - open
+     - passed: make compare, 13 of 13 runs equal over 3,403,877 clocks
+       (commit 1691e18), fails on det_valid or smp_valid a clock late; lane,
+       partition and channelizer lockstep benches, 0 mismatches
    * - A2
      - high
      - With the bins of one task split over the two accumulator SRAMs, a
@@ -279,7 +281,8 @@ The findings are listed in the following table.
        lower bin wins on an equal metric.
      - Directed partition unit cases with equal metrics across two phases and
        across the two SRAM words of one phase, against the model.
-     - open
+     - passed: unit cases search3_ties_phase, _ties_word, _ties_both and
+       their LANES = 4 twins, which catch four altered tie rules
    * - A3
      - high
      - A die goal of 8% assumes a core sized from synthesis area. Sized from
@@ -292,7 +295,9 @@ The findings are listed in the following table.
      - Outline derivation at the RTL freeze in the run record; the
        utilization step of ``make signoff`` at 52% flat or less on the routed
        chip.
-     - open
+     - passed: outline derivation in the run record area-recovery, section
+       5; routed chip at 51.90% flat (layout of commit 7276123); die 2,630 um;
+       utilization step of run release-2.0
    * - A4
      - medium
      - The ADC's south keep-out takes 30 um of the 60 um south ring band.
@@ -303,7 +308,9 @@ The findings are listed in the following table.
        keep-out in it.
      - Floorplan check, and the TM2.bR and keep-out steps of ``make
        signoff`` on the new outline.
-     - open
+     - passed: the keep-out lies inside the core and every side's margin
+       is 350 um; floorplan check, TM2.bR and keep-out steps of run
+       release-2.0
    * - A5
      - medium
      - At LANES = 2 (seven bins) one bin has no mirror and still needs two
@@ -313,4 +320,5 @@ The findings are listed in the following table.
        LANES = 2 stops elaboration with a message.
      - Unit case that elaborates the partition at LANES = 2 and expects the
        message; the partition's unit bench at LANES = 3 and 4.
-     - open
+     - passed: unit case search2_elaboration, which fails with the message
+       weakened to a warning; partition unit cases at LANES = 3 and 4

@@ -515,23 +515,23 @@ was delayed by one clock.
 9. Size
 =======
 
-A trial synthesis of the partition at LANES = 3 against the slow-corner
-library (8.333 ns clock, 250 ps uncertainty, SRAMs as black boxes) gave
-25,143 cells, 7,257 of them flip-flops, with an estimated 0.10 ns of setup
-margin on the feed path from the dispatch register to the lane snapshot
-registers. LANES = 2 and 4 gave about 21,000 and 29,100 cells. A second,
-hierarchical synthesis of the same RTL gave the split in the following table.
+The partition's synthesis at LANES = 3 against the slow-corner library
+(``make synth_area``, release 2.0 at commit 7276123) gives 22,749 cells and
+578,976 um2 with every flop at its scan twin's area, 6,574 of them flops;
+release 1.1's partition gave 26,156 cells and 646,188 um2. Each unit
+synthesized alone gives the split in the following table (run record
+area-recovery, section 3).
 
-=====================  ======  =========================================
-Unit                   Cells   Main contents
-=====================  ======  =========================================
-Windows                4,501   8 x 63 x 8 flip-flops, holds, reduction
-Feed                   2,073   window select, partial sums, S and D
-Task queue, dispatch     892   16 x 14-bit entries, round counter
-Lanes (each)           4,485   16 multipliers of 8 x 5 bits, 4 stages
-Accumulator            3,111   RMW pipelines of both SRAMs, word maxima
-Peak detector          1,977   8 channel states, mean and ratio
-=====================  ======  =========================================
+=====================  =========  =====================================================
+Unit                   Area um2   Main contents
+=====================  =========  =====================================================
+Windows                265,088    8 x 63 x 8 flip-flops, holds, reduction
+Feed                   27,530     window select, partial sums
+Task queue             17,820     16 x 14-bit entries, a clock gate per entry
+Lanes (each)           53,399     shift-and-add products and halves, magnitude, metric
+Accumulator            47,872     one shared sum and write register for both SRAMs
+Peak detector          52,422     8 channel states, mean and ratio over two clocks
+=====================  =========  =====================================================
 
 10. Reset
 =========
@@ -577,12 +577,14 @@ set by a parameter override for the unit runs only).
 =====  ======  =====  =========  ======  ========  =====
 LANES  frames  short  fullscale  dwell3  overload  reset
 =====  ======  =====  =========  ======  ========  =====
-2      pass    pass   pass       pass    pass      pass
 3      pass    pass   pass       pass    pass      pass
 4      pass    pass   pass       pass    pass      pass
 =====  ======  =====  =========  ======  ========  =====
 
-Every case except overload also passes with a frame every 23 clocks. The
+Every case except overload also passes with a frame every 23 clocks. At
+LANES = 2 the partition stops elaboration with its message, which the case
+search2_elaboration checks. The tie cases of the Tukuche-PS Testbench,
+section 7, also pass at LANES = 3 and 4. The
 checks were seen to fail on altered RTL (a wrong coefficient sign, a corrupted
 write word, a doubled read token, a reversed tie rule in either comparison, a
 lost hold, an early overflow and a missing lane slot).

@@ -36,13 +36,13 @@ gives the capture start of every playback from ``rst_n`` in the run, and a
 run with such a playback fails without it. A run ends with ``BENCH PASS``
 only when every check passed.
 
-The released chip is ``design.json``, with the RTL of ``rtl/``. The chip
-after ECO 1 is ``designs/tukuche-eco1.json``, with the patched RTL of
-``build/eco/rtl`` and a bench made from ``tb/`` and ``eco/tb.patch`` in
-``build/eco/tb``. The patch adds the break tests of section 3.5 and lets a
-playback judged leniently take END 0x00 right after a DETECT record, which a
-break gives for a frame abandoned in its PHR. The released bench takes such a
-record only where the model has it.
+The chip is ``design.json``, with the RTL of ``rtl/``, and the partition's
+bench (``designs/search.json``) plays the same chip around it. The testbench
+is release 1.1's, with the break tests of section 3.5, and the run list is
+release 1.1's with one run added in release 2.0 (noise_frame from a capture
+start of 13 words, which catches a stuck bit of a context's peak that the
+other runs miss). ``make bench_sim`` runs every run of ``design.json`` in
+the four-state simulator, each passing only on BENCH PASS with no mismatch.
 
 2. Runs
 =======
@@ -84,9 +84,10 @@ its context starts at u = 256 while the newest written sample is 255. That
 lag of 447 lay inside the abandon band of the Tukuche-PS Despreader Unit,
 section 4, until the band was made to end at 446, and the run keeps the case.
 
-The chip after ECO 1 has the twelve runs of the next table. They hold every
-run of the released chip with its start and checks, align and last_detect in
-one run, and the three break tests in another.
+The chip runs the thirteen runs of the next table: release 1.0's runs above
+with their starts and checks, align and last_detect in one run and the
+three break tests in another (release 1.1), and a second noise_frame run
+(release 2.0). The table above describes each test.
 
 =====================================  =====  ==========================================================
 Run                                    Start  Tests
@@ -104,6 +105,7 @@ overflow                               26     as released
 test_mode                              \-     as released
 break_states,break_extend,break_pause  17     i_break_states, j_break_extend, k_break_pause, each
                                               exactly from reset (section 3.5), watchdog 8 ms
+noise_frame                            13     as released, at a start of 13 words
 =====================================  =====  ==========================================================
 
 3. Exact checks

@@ -230,8 +230,9 @@ the channelizer's sample stream)       1691e18); 12 of 12 over 3,098,446 clocks 
 with release 1.1's lane)               more seeds of 5,000,000, 0 differences
 ``make channelizer-lockstep``          2 x 2,520,000 clocks, 0 mismatches (again after
                                        the histories took the reset)
-``make top-lockstep``                  six units, at least 1,000,000 clocks each, 0
-                                       mismatches
+``make top-lockstep`` (chip-level      six units, at least 1,000,000 clocks each, 0
+units of section 3.4, since taken      mismatches; the bench left the tree with the units
+back)                                  (commit 7276123)
 =====================================  ==================================================
 
 5. Outline at the RTL freeze
@@ -266,3 +267,30 @@ The trial layout was sized with a growth of 0.10 and a core of 1,926.24 um
 wide, which gave 52.05% flat on the routed chip, so the core took seven
 more sites of width within the same die. The die side is even so that the
 pad pitch lies on the 5 nm grid.
+
+6. Result
+=========
+
+The adopted RTL and the outline against release 1.1 are given in the
+following table. Synthesis areas are ``make synth_area`` (every flop at its
+scan twin's area); routed areas are sign-off's cell area of the routed
+layouts (runs r20-search and r20-chip of the runs table).
+
+==================================  ================  ================  ========
+Figure                              Release 1.1       Release 2.0       Change
+==================================  ================  ================  ========
+Partition at synthesis              646,188 um2       578,976 um2       -10.4%
+Chip level at synthesis             550,087 um2       490,408 um2       -10.8%
+Both levels at synthesis            1,196,275 um2     1,069,384 um2     -10.61%
+Cells at synthesis                  54,467            48,545            -10.9%
+Partition routed                    702,371 um2       635,524 um2       -9.5%
+Chip level routed                   597,934 um2       543,164 um2       -9.2%
+Core                                1,991.52 x        1,929.60 x
+                                    1,988.28 um       1,927.80 um
+Die                                 2,752 um square   2,630 um square   -8.7%
+Power, workload, typical corner     99.76 mW          71.90 mW          -27.9%
+==================================  ================  ================  ========
+
+The chip level's own cut comes from the channelizer alone, since its
+other units were taken back (section 3.4). Cutting those units again without
+clock gates was not tried.

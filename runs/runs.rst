@@ -325,3 +325,102 @@ cause and fix.
      - 0
      - 596,850
      - release-1.1
+   * - trial-a
+     - tukuche
+     - 1540388 (new lane and channelizer), placed views of the partition
+     - placement
+     - -2.76
+     - -47.69
+     - -0.38
+     - \-
+     - \-
+     - \-
+     - area-recovery
+   * - trial-b
+     - both
+     - a1b9695, release 1.x core, 350 um margins
+     - extracted
+     - +0.517 (chip), +0.345 (search)
+     - 0.00
+     - +0.043 (chip)
+     - 0
+     - 0
+     - 502,609 / 655,098
+     - area-recovery
+   * - f2
+     - tukuche
+     - f69b189, core 1,911.36 x 1,908.90 um
+     - global route
+     - +0.641
+     - 0.00
+     - +0.073
+     - 28
+     - \-
+     - 497,822
+     - area-recovery
+   * - f3
+     - tukuche
+     - f69b189, routability-driven placement
+     - extracted
+     - +0.609
+     - 0.00
+     - +0.031
+     - 6 (first routes)
+     - 0
+     - 512,439
+     - area-recovery
+   * - f5
+     - tukuche
+     - 885a01b, a tree below every clock gate
+     - sign-off slack, clocks, electrical
+     - +0.811
+     - 0.00
+     - +0.062
+     - \-
+     - 0
+     - 523,982
+     - area-recovery
+   * - r20a-clocks
+     - both
+     - a2ba277 layout, chip units with 130 clock gates
+     - project clock report: skew 1.634 ns, insertion 3.543 ns (fail)
+     - +0.811
+     - 0.00
+     - +0.062
+     - \-
+     - 0
+     - 524,973
+     - area-recovery
+   * - r20-search
+     - search
+     - a2ba277, clean checkout (partition as frozen)
+     - whole sign-off, SIGNOFF PASS
+     - +1.168
+     - 0.00
+     - +0.060
+     - \-
+     - 0
+     - 635,524
+     - area-recovery
+   * - g1
+     - tukuche
+     - chip units of release 1.1, core 1,926.24 um
+     - extracted
+     - +0.456
+     - 0.00
+     - +0.110
+     - \-
+     - 0
+     - 544,242
+     - area-recovery
+   * - r20-chip
+     - tukuche
+     - 7276123 layout, core 1,929.60 x 1,927.80 um
+     - sign-off --only, figures recorded
+     - +0.621
+     - 0.00
+     - +0.066
+     - \-
+     - 0
+     - 543,164
+     - area-recovery
