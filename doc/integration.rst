@@ -11,7 +11,7 @@ Tukuche-PS Integration Notes
 =========
 
 Tukuche-PS is handed to chip integration as the chip level ``tukuche``, a
-die of 2,752 x 2,752 um with 64 pads, a seal ring and fill. The hardened
+die of 2,630 x 2,630 um with 64 pads, a seal ring and fill. The hardened
 search partition (instance ``u_search``, cell ``search``) is merged into the
 chip's layout. The dual 10-bit ADC (instance ``u_adc``, cell ``adc_dual10``)
 is a black box. The chip was placed, routed and signed off around the ADC's
