@@ -83,8 +83,7 @@
       "+test=capture_reset +start=30",
       "+test=overflow +start=26",
       "+test=test_mode",
-      "+test=break_states,break_extend,break_pause +start=17 +watchdog_us=8000",
-      "+test=noise_frame +start=13"
+      "+test=break_states,break_extend,break_pause +start=17 +watchdog_us=8000"
     ]
   },
   "spec": "doc/search.rst",

@@ -266,8 +266,8 @@ The findings are listed in the following table.
        release 2.0's over the chip bench's runs (``make compare``), zero
        differences, seen to fail on a one-clock shift; lockstep unit benches
        of each changed unit against release 1.1's.
-     - passed: make compare, 13 of 13 runs equal over 3,403,877 clocks
-       (commit 1691e18), fails on det_valid or smp_valid a clock late; lane,
+     - passed: make compare, 12 of 12 runs equal over 3,098,446 clocks
+       (commit 7276123), fails on det_valid or smp_valid a clock late; lane,
        partition and channelizer lockstep benches, 0 mismatches
    * - A2
      - high

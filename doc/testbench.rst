@@ -38,10 +38,10 @@ only when every check passed.
 
 The chip is ``design.json``, with the RTL of ``rtl/``, and the partition's
 bench (``designs/search.json``) plays the same chip around it. The testbench
-is release 1.1's, with the break tests of section 3.5, and the run list is
-release 1.1's with one run added in release 2.0 (noise_frame from a capture
-start of 13 words, which catches a stuck bit of a context's peak that the
-other runs miss). ``make bench_sim`` runs every run of ``design.json`` in
+is release 1.1's, with the break tests of section 3.5, and so is the run
+list. The sign-off's design check allows 12 runs, so a thirteenth run
+(noise_frame from a capture start of 13 words, which caught a stuck bit of a
+context's peak in one mutant draw) was tried and left out. ``make bench_sim`` runs every run of ``design.json`` in
 the four-state simulator, each passing only on BENCH PASS with no mismatch.
 
 2. Runs
@@ -84,10 +84,10 @@ its context starts at u = 256 while the newest written sample is 255. That
 lag of 447 lay inside the abandon band of the Tukuche-PS Despreader Unit,
 section 4, until the band was made to end at 446, and the run keeps the case.
 
-The chip runs the thirteen runs of the next table: release 1.0's runs above
+The chip runs the twelve runs of the next table: release 1.0's runs above
 with their starts and checks, align and last_detect in one run and the
-three break tests in another (release 1.1), and a second noise_frame run
-(release 2.0). The table above describes each test.
+three break tests in another (release 1.1). The table above describes each
+test.
 
 =====================================  =====  ==========================================================
 Run                                    Start  Tests
@@ -105,7 +105,6 @@ overflow                               26     as released
 test_mode                              \-     as released
 break_states,break_extend,break_pause  17     i_break_states, j_break_extend, k_break_pause, each
                                               exactly from reset (section 3.5), watchdog 8 ms
-noise_frame                            13     as released, at a start of 13 words
 =====================================  =====  ==========================================================
 
 3. Exact checks

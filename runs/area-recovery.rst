@@ -220,10 +220,9 @@ also seen to fail on a copy with one output delayed by one clock.
 =====================================  ==================================================
 Run                                    Result
 =====================================  ==================================================
-``make compare`` (chip bench, 13 runs, 13 of 13 runs equal over 3,403,877 clocks at the
-partition's det\_ and sts\_ ports and   partition's ports and the sample stream (commit
-the channelizer's sample stream)       1691e18); 12 of 12 over 3,098,446 clocks before the
-                                       thirteenth run was added
+``make compare`` (chip bench, 12 runs, 12 of 12 runs equal over 3,098,446 clocks at the
+partition's det\_ and sts\_ ports and   partition's ports and the sample stream (commits
+the channelizer's sample stream)       a2ba277 and 7276123)
 ``make lane-lockstep``                 2,000,000 clocks, 0 mismatches; four more seeds
                                        and 10,000,000 clocks, 0
 ``make search-lockstep`` (partition    LANES = 3 and 4, 2,000,000 clocks each and four

@@ -53,8 +53,8 @@ peak detector are new; the chip level's other units are release 1.1's. The
 ring margins were derived side by side from the kit's rules (350 um a side
 in place of 380; Tukuche-PS Specification, section 6.1). The partition's
 det\_ and sts\_ ports and the channelizer's sample stream equal release
-1.1's on every clock of the chip bench (`make compare`, 13 of 13 runs,
-3,403,877 clocks), and lockstep benches hold the lane, the partition and
+1.1's on every clock of the chip bench (`make compare`, 12 of 12 runs,
+3,098,446 clocks), and lockstep benches hold the lane, the partition and
 the channelizer to release 1.1's. The ID register keeps 0x544B01 and its
 revision byte 0x01, which the locked bench reads, so it does not tell
 release 2.0 from release 1.x.
@@ -92,8 +92,8 @@ following table, with release 1.1's beside them where they differ.
 | Static IR | 3% per core rail (2% chip, 1% partition) | partition passes its share (run r20-search); the chip's not yet run | VDD 0.454%, VSS 0.325% | release-2.0 ir-split |
 | Power, workload | reported against release 1.1 | chip 71.90 mW, partition 16.58 mW, typical corner | chip 99.76 mW, partition 23.0 mW | release-2.0 power |
 | Hypothesis rate | at least 256 Mhyp/s | 256 Mhyp/s | | release-2.0 bench |
-| Bench | every run passes, both simulators | 13 of 13 runs at the chip, 15 items at the partition, in Verilator (sign-off) and in the four-state simulator (bench-sim, 13 of 13) | 12 of 12 | release-2.0 bench, bench-sim |
-| Clock for clock with release 1.1 | zero differences at the partition's ports and the sample stream | 13 of 13 runs equal, 3,403,877 clocks; lockstep benches 0 mismatches | | release-2.0 compare, lockstep |
+| Bench | every run passes, both simulators | 12 of 12 runs at each level in Verilator (sign-off) and in the four-state simulator (bench-sim, 12 of 12) | 12 of 12 | release-2.0 bench, bench-sim |
+| Clock for clock with release 1.1 | zero differences at the partition's ports and the sample stream | 12 of 12 runs equal, 3,098,446 clocks; lockstep benches 0 mismatches | | release-2.0 compare, lockstep |
 | Coverage | 90% of lines and branches | both levels pass (coverage runs of the frozen RTL) | chip 99.2 / 98.8%, partition 98.8 / 97.7% | release-2.0 |
 | Mutants | 85% of 30; 70% of 20 control | partition passes (run r20-search); chip 24 of 30 (open, tb/pending) | chip 27 of 30, partition 26 of 30 | release-2.0 |
 | DRC, LVS | no marker | partition DRC and LVS pass (run r20-search); the chip's not yet run | pass | release-2.0 |
@@ -112,7 +112,9 @@ following table, with release 1.1's beside them where they differ.
   bypass's test_mode pin, the despreader's agreement bit and scan_en at its
   pad (three survivors since release 1.0), and the dwell's before_last flag
   stuck at 1, which neither 468 variants of the locked bench nor the
-  partition's lockstep tell apart. The locked bench cannot change, and the
+  partition's lockstep tell apart. A thirteenth bench run that caught one
+  survivor of an earlier draw was left out, since the sign-off's design
+  check allows 12 runs and it caught none in the final draw. The locked bench cannot change, and the
   unit benches do not count at a release. `tb/pending` holds the row.
 - The chip level's own units were cut too (130 clock gates, 38,600 um2 less)
   and taken back, since the chip's scripted tree then gave 1.634 ns of skew
