@@ -72,7 +72,7 @@ $(COMPARE)/$(1)/obj/bench: $(COMPARE)/$(1)/sources.md5
 	     fi; \
 	   done && \
 	   $(MAKE) -f Vcompare_tb.mk VM_PARALLEL_BUILDS=1 -j $(COMPARE_JOBS); \
-	 } >> $(COMPARE)/$(1)/build.log 2>&1 || { tail -20 $(COMPARE)/$(1)/build.log; exit 1; }
+	 } >> $(abspath $(COMPARE))/$(1)/build.log 2>&1 || { tail -20 $(COMPARE)/$(1)/build.log; exit 1; }
 
 endef
 
