@@ -28,14 +28,13 @@ the east, and buffers and gates with generated names in grey.
 ## Status
 
 **Release 2.0 is not signed off.** From a clean checkout of commit
-bc90151 with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`
-(run release-2.0, recorded in `runs/release-2.0.rst`) was started to rebuild both levels from the sources and sign them off
-with the release bars; its result goes into `runs/release-2.0.rst` when it
-ends. Before it, the same layout gave `SIGNOFF PASS` at `search` in a whole
-run (run r20-search, 28 checks) and passed every check that was run at the
-chip (run r20-chip: bench, placement, routing, slack, power, size,
-exceptions, constrained, clocks, electrical; crossings, coverage and
-mutants in their own runs).
+ff59508 with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`
+(run release-2.0, recorded in `runs/release-2.0.rst`) rebuilt both levels
+from the sources and gave `SIGNOFF PASS` at `search` with the release bars
+(29 checks, the record check 17 of 17). When this commit was made the
+chip's release sign-off and the project's steps were still running; the
+partition's pre-release runs and the chip's checks that were run are named
+in the table below.
 The one item that keeps it open is the chip's mutant draw: the locked
 chip bench catches 24 of 30 mutants of the new RTL, under the bar of 85%,
 and `tb/pending` lists it with its reasons. Every figure below comes from
