@@ -424,3 +424,14 @@ cause and fix.
      - 0
      - 543,164
      - area-recovery
+   * - release-2.0
+     - both
+     - ff59508, clean checkout, empty build
+     - make signoff --release: search PASS; chip 30 checks pass, mutants and record fail; 30 of 32 steps
+     - +0.621
+     - 0.00
+     - +0.066
+     - \-
+     - 0
+     - 543,164
+     - release-2.0

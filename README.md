@@ -17,7 +17,7 @@ same function clock for clock.
 
 ![Routed partition by unit](doc/images/search_units.png)
 
-The first picture is the routed chip of release 2.0 (layout of commit 7276123, run r20-chip), with
+The first picture is the routed chip of release 2.0 (layout of commit 7276123, as rebuilt by run release-2.0), with
 the routed partition as a block: the history SRAMs in the north-east, the
 partition in the middle, the ADC centred on the south edge with the
 channelizer west and east of it. The second shows the routed partition with
@@ -30,15 +30,15 @@ the east, and buffers and gates with generated names in grey.
 **Release 2.0 is not signed off.** From a clean checkout of commit
 ff59508 with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`
 (run release-2.0, recorded in `runs/release-2.0.rst`) rebuilt both levels
-from the sources and gave `SIGNOFF PASS` at `search` with the release bars
-(29 checks, the record check 17 of 17). When this commit was made the
-chip's release sign-off and the project's steps were still running; the
-partition's pre-release runs and the chip's checks that were run are named
-in the table below.
-The one item that keeps it open is the chip's mutant draw: the locked
-chip bench catches 24 of 30 mutants of the new RTL, under the bar of 85%,
-and `tb/pending` lists it with its reasons. Every figure below comes from
-that run unless its row names another.
+from the sources in 99 minutes and passed 30 of its 32 steps. `search` gave
+`SIGNOFF PASS` with the release bars (29 checks, the record check 17 of
+17). `tukuche` passed 30 checks and failed two: the mutant draw (the locked
+chip bench catches 24 of 30, under the bar of 85%, listed in `tb/pending`)
+and the record check (the chip's figures had been recorded from a partial
+run; the whole run's figures are recorded since, run r20-rec). The
+comparison step failed on a path fault of its own build, fixed in commit
+205a47d and passing since (12 of 12 runs equal). Every figure below comes
+from run release-2.0 unless its row names another.
 
 Release 2.0 cuts the standard-cell area of
 both levels at synthesis by 10.61% against release 1.1's RTL synthesized
@@ -83,22 +83,22 @@ following table, with release 1.1's beside them where they differ.
 | Clock periods | core 120 MHz, ADC 40 MHz, ring 10 MHz | 8.333, 25 and 100 ns in func mode; core 40 ns in shift | | release-2.0 |
 | Setup, slow corner | 0 ns or more, 5% OCV, 250 ps uncertainty | search +1.168 ns, tukuche +0.621 ns | search +0.452, chip +0.339 ns | release-2.0 sign-off |
 | Hold, every corner | 0 ns or more | search +0.060 ns, tukuche +0.066 ns | +0.074, +0.023 ns | release-2.0 sign-off |
-| Flat timing, both levels | 0 ns or more | not yet run on this layout | func +0.339 / +0.023 ns | release-2.0 flat timing |
-| Insertion delay, core_clk | at most 3.5 ns from the pad | 2.394 ns, both levels flat, slow corner (run r20-chip, the project's clock report) | 2.508 ns | release-2.0 clocks |
-| Skew, core_clk | at most 0.6 ns | 0.266 ns over 10,816 register clock pins of both levels (run r20-chip) | 0.363 ns | release-2.0 clocks |
-| Port and ADC timing | ring 40/45 ns, output 15 ns into 10 pF, ADC 10/2 ns | not yet run on this layout | | release-2.0 port timing |
-| Scan shift | four chains, 25 MHz | not yet run on this layout | 0 mismatches | release-2.0 scan-shift |
-| Static IR | 3% per core rail (2% chip, 1% partition) | partition passes its share (run r20-search); the chip's not yet run | VDD 0.454%, VSS 0.325% | release-2.0 ir-split |
-| Power, workload | reported against release 1.1 | chip 71.90 mW, partition 16.58 mW, typical corner | chip 99.76 mW, partition 23.0 mW | release-2.0 power |
+| Flat timing, both levels | 0 ns or more | func: setup +0.620 ns slow, hold +0.060 ns fast; shift: setup +1.185 ns, hold +0.060 ns | func +0.339 / +0.023 ns | release-2.0 flat timing |
+| Insertion delay, core_clk | at most 3.5 ns from the pad | 2.394 ns, both levels flat, slow corner | 2.508 ns | release-2.0 clocks |
+| Skew, core_clk | at most 0.6 ns | 0.266 ns over 10,816 register clock pins of both levels | 0.363 ns | release-2.0 clocks |
+| Port and ADC timing | ring 40/45 ns, output 15 ns into 10 pF, ADC 10/2 ns | every target met in both modes at three corners; ADC window setup +15.47 ns, hold +0.81 ns (slow), 20 of 20 pins | | release-2.0 port timing |
+| Scan shift | four chains, 25 MHz | chains of 2,828, 2,829, 2,832 and 2,829 flops, 0 mismatches | 0 mismatches | release-2.0 scan-shift |
+| Static IR | 3% per core rail (2% chip, 1% partition) | VDD 0.768% + 0.036% = 0.804%, VSS 0.253% + 0.022% = 0.275% | VDD 0.454%, VSS 0.325% | release-2.0 ir-split |
+| Power, workload | reported against release 1.1 | chip 88.48 mW (pads 36.51 mW; 0.887 of release 1.1), partition 16.58 mW, typical corner | chip 99.76 mW, partition 23.0 mW | release-2.0 power |
 | Hypothesis rate | at least 256 Mhyp/s | 256 Mhyp/s | | release-2.0 bench |
-| Bench | every run passes, both simulators | 12 of 12 runs at each level in Verilator (sign-off) and in the four-state simulator (bench-sim, 12 of 12) | 12 of 12 | release-2.0 bench, bench-sim |
-| Clock for clock with release 1.1 | zero differences at the partition's ports and the sample stream | 12 of 12 runs equal, 3,098,446 clocks; lockstep benches 0 mismatches | | release-2.0 compare, lockstep |
-| Coverage | 90% of lines and branches | both levels pass (coverage runs of the frozen RTL) | chip 99.2 / 98.8%, partition 98.8 / 97.7% | release-2.0 |
-| Mutants | 85% of 30; 70% of 20 control | partition passes (run r20-search); chip 24 of 30 (open, tb/pending) | chip 27 of 30, partition 26 of 30 | release-2.0 |
-| DRC, LVS | no marker | partition DRC and LVS pass (run r20-search); the chip's not yet run | pass | release-2.0 |
-| ADC keep-out, supply EM and nets, TM2.bR | 0 faults | not yet run on this layout | 0 faults | release-2.0 |
-| Pad list and hand-off | 64 pads in order; GDS, LEF, Liberty, netlists, SPEF, SDC | not yet run on this layout | 21 files | release-2.0 pad-list, handoff |
-| Unit benches, break region | every case | 45 of 45 unit cases; break derivation not rerun | 97 of 97 | release-2.0 unit, breaks |
+| Bench | every run passes, both simulators | 12 of 12 runs at each level in Verilator (sign-off: chip 17 items, partition 15) and in the four-state simulator (bench-sim, 12 of 12) | 12 of 12 | release-2.0 bench, bench-sim |
+| Clock for clock with release 1.1 | zero differences at the partition's ports and the sample stream | 12 of 12 runs equal, 3,098,446 clocks (commit 205a47d; the release run's step failed on a path fault); lockstep benches 0 mismatches | | make compare, release-2.0 lockstep |
+| Coverage | 90% of lines and branches | chip 99.1% / 98.7%, partition pass | chip 99.2 / 98.8%, partition 98.8 / 97.7% | release-2.0 |
+| Mutants | 85% of 30; 70% of 20 control | partition passes; chip 24 of 30 (open, tb/pending) | chip 27 of 30, partition 26 of 30 | release-2.0 |
+| DRC, LVS | no marker | pass at both levels (release: main rules and density); LVS 25 of 25 items at the chip | pass | release-2.0 |
+| ADC keep-out, supply EM and nets, TM2.bR | 0 faults | 0 faults in each step | 0 faults | release-2.0 |
+| Pad list and hand-off | 64 pads in order; GDS, LEF, Liberty, netlists, SPEF, SDC | 64 pads, 0 disagreements; 21 files from the release layout, 0 faults, each SPEF from its corner's extraction | 21 files | release-2.0 pad-list, handoff |
+| Unit benches, break region | every case | 45 of 45 unit cases; region of 8 tags holds | 97 of 97 | release-2.0 unit, breaks |
 
 ## Open and not judged
 
@@ -152,7 +152,7 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs
 and on the chip, the chip bench in the four-state simulator, the
 clock-for-clock comparison against release 1.1's committed trace, both
 flows through global placement, `signoff --early` on both levels, the
-floorplan check and the equivalence check of the partition. A run of `.ci/run` on a clean clone of commit bc90151 with an empty HOME was started; its result is in the closing record.
+floorplan check and the equivalence check of the partition. A run of `.ci/run` on a clean clone of commit ff59508 with an empty HOME passed 11 of 12 steps in 49 minutes; the comparison step failed on the path fault that commit 205a47d fixes.
 
     make ci                      # CI
     make signoff                 # both levels to GDS, sign-off whole, the project's checks
