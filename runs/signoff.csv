@@ -15,6 +15,7 @@ search,synth_cells,22749
 search,timed_endpoints,31241
 search,wire_length_um,1.59237e+06
 tukuche,bench_mhyp_per_s,256
+tukuche,cell_area_share_of_release_1_1,0.908402
 tukuche,cell_area_um2,543164
 tukuche,core_area_um2,3.71988e+06
 tukuche,die_area_um2,6.9169e+06
@@ -23,7 +24,8 @@ tukuche,exceptions,21
 tukuche,hold_slack_ns,0.066188
 tukuche,max_delays_ns,24.999
 tukuche,period_ns,8.333
-tukuche,power_mw,71.8977
+tukuche,power_mw,88.4754
+tukuche,power_share_of_release_1_1,0.886897
 tukuche,setup_slack_ns,0.621263
 tukuche,synth_cells,25830
 tukuche,timed_endpoints,21532
