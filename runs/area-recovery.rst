@@ -273,7 +273,7 @@ pad pitch lies on the 5 nm grid.
 The adopted RTL and the outline against release 1.1 are given in the
 following table. Synthesis areas are ``make synth_area`` (every flop at its
 scan twin's area); routed areas are sign-off's cell area of the routed
-layouts (runs r20-search and r20-chip of the runs table).
+layouts (run release-2.0).
 
 ==================================  ================  ================  ========
 Figure                              Release 1.1       Release 2.0       Change
@@ -287,7 +287,7 @@ Chip level routed                   597,934 um2       543,164 um2       -9.2%
 Core                                1,991.52 x        1,929.60 x
                                     1,988.28 um       1,927.80 um
 Die                                 2,752 um square   2,630 um square   -8.7%
-Power, workload, typical corner     99.76 mW          71.90 mW          -27.9%
+Power, workload, typical corner     99.76 mW          88.48 mW          -11.3%
 ==================================  ================  ================  ========
 
 The chip level's own cut comes from the channelizer alone, since its
