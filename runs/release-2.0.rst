@@ -102,7 +102,7 @@ The chip's sign-off failed on two checks.
 
 - Mutants: the locked bench catches 24 of the 30 mutants of the chip's
   draw (80%, bar 85%); control mutants 85%. One survivor is equivalent by
-  arithmetic (``scripts/rotator_rounding.py``), four cannot be reached by
+  arithmetic (``scripts/rotator_rounding.py``), five cannot be reached by
   the locked bench, and the row in ``tb/pending`` gives each. At a release
   nothing may stay open, so the check fails.
 - Record: the chip's figures in ``runs/signoff.csv`` came from a run of
