@@ -97,7 +97,8 @@ load_ff = 10000
 figure = "bench_mhyp_per_s"
 min = 256
 
-# Die fixed at RTL freeze: core 1,991.52 x 1,988.28 um from 52% flat utilization, die 2,752 x 2,752 um
+# Die fixed at release 2.0's RTL freeze: core 1,929.60 x 1,927.80 um from 52% flat utilization,
+# die 2,630 x 2,630 um with the ring margins derived from the kit (release 1.x: 2,752 um, 7,573,504 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 7573504
+max = 6916900
