@@ -67,7 +67,7 @@ module register_file (
   localparam logic [7:0] ADDR_CONTEXT_STATE = 8'h0E;
   localparam logic [7:0] ADDR_SCRATCH       = 8'h0F;
 
-  localparam logic [31:0] IDENT = {16'h544B, 8'h01, 4'(LANES), 4'(BINS)};
+  localparam logic [31:0] IDENT = {16'h544B, 8'h02, 4'(LANES), 4'(BINS)};  // revision 0x02: release 2.0
 
   function automatic logic [15:0] count_next(input logic [15:0] value,
                                              input logic        clear,

@@ -1715,7 +1715,7 @@ module tukuche_tb;
     reg_read(REG_ID, value);
     lanes = value[7:4];
     bin_count = value[3:0];
-    check(value[31:8] == 24'h544B01 && lanes >= 2 && lanes <= 4 && bin_count == ((lanes == 2) ? 7 : 8),
+    check(value[31:8] == 24'h544B02 && lanes >= 2 && lanes <= 4 && bin_count == ((lanes == 2) ? 7 : 8),
           $sformatf("ID reads %08h", value));
     if (lanes < 2 || lanes > 4)
       lanes = 3;

@@ -941,7 +941,7 @@ module periphery_tb;
       transact(make_frame(4'd0, 1'b0, ID, 32'h0, 2'b00), 2, answer, returned);
       check(last_start_edge == rise_edge + 67, $sformatf("start bit sampled at edge %0d", last_start_edge - rise_edge));
       check(returned, "frame with 64 idle bits after reset accepted");
-      check(answer[17:16] == 2'b01 && answer[49:18] == 32'h544B_0138, "ID read at the earliest start bit");
+      check(answer[17:16] == 2'b01 && answer[49:18] == 32'h544B_0238, "ID read at the earliest start bit");
     end
   endtask
 
@@ -950,7 +950,7 @@ module periphery_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_reset_values();
-    expect_register(ID,            32'h544B_0138, "ID");
+    expect_register(ID,            32'h544B_0238, "ID");
     expect_register(CTRL,          32'h0000_FF00, "CTRL");
     expect_register(RESET,         32'h0000_0000, "RESET");
     expect_register(SEARCH_CFG,    32'h0000_0023, "SEARCH_CFG");
@@ -992,7 +992,7 @@ module periphery_tb;
     expect_register(IRQ_MASK, 32'h0000_007F, "IRQ_MASK reserved bits");
     write_register(IRQ_MASK, 32'h0);
     write_register(ID, 32'h0);
-    expect_register(ID, 32'h544B_0138, "ID after a write");
+    expect_register(ID, 32'h544B_0238, "ID after a write");
     hyp_count     = 32'h89AB_CDEF;
     context_state = 16'h9A65;
     expect_register(HYP_COUNT, 32'h89AB_CDEF, "HYP_COUNT");
