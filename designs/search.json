@@ -68,7 +68,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/chip"
+      "tests/cases/chip",
+      "tests/cases/directed"
     ],
     "seconds": 40,
     "plusargs": [

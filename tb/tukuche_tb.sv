@@ -9,6 +9,7 @@ module tukuche_tb;
   import tukuche_tb_pkg::*;
 
   localparam string CASES = "tests/cases/chip";
+  localparam string DIRECTED_CASES = "tests/cases/directed";
   localparam string SWEEP_CASE = "h_single_dwell1";
 
   // ==========================================================================
@@ -688,6 +689,25 @@ module tukuche_tb;
     end
     return data;
   endfunction
+
+  // Directed cases sit beside the chip's cases, with results from the same
+  // model. Each is judged at the one capture start that its file names.
+  task automatic directed_case(input string name);
+    case_data = load_case(DIRECTED_CASES, name, bin_count, 0);
+    if (case_data == null) begin
+      $display("BENCH FAIL: case %s cannot be loaded", name);
+      $finish;
+    end
+    check(case_data.start == start_words,
+          $sformatf("case %s is judged at a start of %0d words, the run's start is %0d", name,
+                    case_data.start, start_words));
+    chip_reset();
+    reg_write(REG_IRQ_MASK, 32'h0000_0042);
+    start_case(case_data);
+    wait_case_end();
+    check_records(case_data, 0);
+    check_counters(case_data);
+  endtask
 
   // ==========================================================================
   // Record checks against the unit models
@@ -1642,6 +1662,7 @@ module tukuche_tb;
       "offsets": begin
         clean_case("b_offsets_drift");
         clean_case("f_workload");
+        directed_case("l_drift_votes");
       end
       "zero_psdu": begin
         clean_case("d_zero_psdu");
