@@ -183,8 +183,8 @@ the sample stream. The channelizer is not reset and goes on with consecutive
 tags, so the samples next to the break are computed from ADC words written
 on both sides of it. From release 1.1 the despreader decodes no symbol window
 that holds such a sample. Release 1.0 decodes them, and can report a garbled
-PHR as a complete frame with END 0x01. The ID register does not tell the two
-releases apart.
+PHR as a complete frame with END 0x01. The ID register does not tell releases
+1.0 and 1.1 apart, while release 2.0 reads revision 0x02 (section 5.3).
 
 A break is marked when capture stops while it runs in normal operation, that
 is when a CAPTURE reset starts while CAPTURE_EN is 1, or when CAPTURE_EN is
@@ -362,7 +362,7 @@ unmapped and return status 10. Bits not named in section 5.3 read 0.
 =======  ==============  ======  ==============  =================================================
 Address  Name            Access  Reset           Contents
 =======  ==============  ======  ==============  =================================================
-0x00     ID              RO      0x544B01LB      identifier, version, LANES (L) and BINS (B)
+0x00     ID              RO      0x544B02LB      identifier, revision, LANES (L) and BINS (B)
 0x01     CTRL            RW      0x0000FF00      unit enables and channel mask
 0x02     RESET           RW1S    0x00000000      unit soft resets
 0x03     SEARCH_CFG      RW      0x00000023      dwell length and window shift
@@ -401,7 +401,7 @@ The register fields are given in the following table.
 Register        Bits    Field                 Meaning
 ==============  ======  ====================  =================================================================
 ID              31:16   IDENT                 0x544B
-ID              15:8    VERSION               0x01
+ID              15:8    REVISION              0x02 in release 2.0 (0x01 in releases 1.0 and 1.1)
 ID              7:4     LANES                 correlator lanes (2 to 4)
 ID              3:0     BINS                  frequency bins (8, or 7 when LANES = 2)
 CTRL            0       CAPTURE_EN            1 writes ADC words into the capture FIFO

@@ -514,8 +514,9 @@ Four chains pass a ``tukuche`` segment and one of the four ``search``
 segments (``scan_in[3:0]`` and ``scan_out[3:0]`` on the partition), with a
 lock-up latch (sg13g2_dllrq_1) at every level crossing and at every hop
 between clock roots inside a segment. The plan's estimate was about 2,300
-flops a chain. At the cell counts of the runs record the chains are 3,180 or
-3,181 flops long, 1,343 of them at the chip level. Each chip segment ends on
+flops a chain. In release 2.0's layout (run chip-r2) the chains are 2,829 or
+2,830 flops long, 1,186 of them at the chip level (release 1.1: 3,180 or
+3,181, with 1,343 at the chip level). Each chip segment ends on
 a flop of the partition's clock root, and no segment ends on a synchronizer's
 first stage. SRAMs and the ADC are not in the chains.
 

@@ -39,7 +39,7 @@ only when every check passed.
 The chip is ``design.json``, with the RTL of ``rtl/``, and the partition's
 bench (``designs/search.json``) plays the same chip around it. The testbench
 is release 1.1's, with the break tests of section 3.5, and so is the run
-list. The sign-off's design check allows 12 runs, so a thirteenth run
+list. Release 2.0 adds to it only (section 8). The sign-off's design check allows 12 runs, so a thirteenth run
 (noise_frame from a capture start of 13 words, which caught a stuck bit of a
 context's peak in one mutant draw) was tried and left out. ``make bench_sim`` runs every run of ``design.json`` in
 the four-state simulator, each passing only on BENCH PASS with no mismatch.
@@ -59,7 +59,8 @@ Run               Start  Playbacks                                             J
 workload          31     f_workload from ``rst_n``, hypothesis rate            exactly from reset
 ring              \-     no playback, the ring protocol, reset values and      register values
                          the ``rst_n`` sweep
-offsets           35     b_offsets_drift, f_workload at +0.5% ``adc_clk``      exactly from reset
+offsets           35     b_offsets_drift, f_workload at +0.5% ``adc_clk``,     exactly from reset
+                         then l_drift_votes (section 8)
 zero_psdu         8      d_zero_psdu, a_single_frame, f_workload at -0.5%      exactly from reset
 noise_frame       22     c_noise_then_frame, g_bins_bad_sfd, then              exactly from reset, the last
                          a_single_frame with DESPREAD_EN at 0                  a tag cycle later (counts)
@@ -338,6 +339,9 @@ Release 2.0 keeps the search partition's ``det_`` and ``sts_`` outputs and
 the channelizer's sample stream equal to release 1.1 on every clock. The
 comparison runs the chip testbench on both RTLs and compares these ports
 clock for clock. Release 1.1's RTL is the ``rtl/`` folder of commit 3ccc222.
+Release 2.0 raised the ID register's revision, which the testbench reads, so
+the extracted copy of release 1.1 has its revision set to 0x02 before the
+build. No compared port depends on it.
 
 6.1 Traces
 ----------
@@ -449,6 +453,13 @@ fresh run of release 1.1 against the committed traces     12 of 12 runs equal ov
 
 ``make compare`` took about 6 minutes on commit 885a01b and on commit a2ba277, of
 which the build took 4.3 minutes, and ``make compare-release`` took 10 minutes.
+
+The additions of section 8 changed the bench, so ``make compare-trace``
+renewed the committed traces from release 1.1 with the revision set to 0x02.
+All twelve runs of release 1.1 passed their bench. The offsets run now spans
+305,227 clocks and 220,869 trace lines, and the twelve traces hold 3,213,158
+clocks. ``make compare`` on release 2.0's ``rtl/`` then found 12 of 12 runs
+equal over 3,213,158 clocks.
 
 6.4 Seen to fail
 ----------------
@@ -585,3 +596,148 @@ reported, so that it does not pass on another warning that stops the lint.
 It passes on the RTL of commit 885a01b. It was seen to fail on release 1.1's
 RTL, which elaborates seven bins at LANES = 2, on a copy of the RTL whose
 message was reworded and on a copy that raises it with ``$warning``.
+
+8. Additions of release 2.0
+===========================
+
+Release 1.1's testbench was held unchanged through release 2.0's RTL work,
+and from the freeze on it grows by addition only. Every run, check, plusarg,
+capture start and watchdog of release 1.1 stays, and ``git diff 3ccc222 --
+tb/`` shows added lines alone, besides the ID constant. The additions are
+given in the following table.
+
+==========================  =========  ===================================================================
+Addition                    Run        What it checks
+==========================  =========  ===================================================================
+ID revision 0x02            every run  the ID register reads 0x544B02 in its upper 24 bits (release 2.0)
+l_drift_votes               offsets    eight frames at 2,500 ppm drift and 20 dB from ``rst_n``, judged
+                                       exactly at the run's start of 35 words against the model
+==========================  =========  ===================================================================
+
+The directed case l_drift_votes lies in ``tests/cases/directed`` and is
+written by ``python3 -m model.vectors --directed`` with the same model as
+the chip's cases (``--check --out tests/cases/directed`` recomputes it).
+Its eight frames, one per channel, drift by 2,500 ppm, about thirty times
+the specification's 80 ppm, in alternating directions. A window then slips
+one sample in about six symbols, so the despreader must step on nearly every
+pair of agreeing votes (Tukuche-PS Despreader Unit, section 7), and a vote
+decided on a wrong early or late count soon costs a symbol. At the run's
+start all eight frames are detected and end whole, five of them with PSDU
+bytes that the drift has corrupted, and the chip must decode every byte as
+the model does. The case adds 956 us of simulated
+time to the offsets run (1,587.6 us before, 2,543.5 us after) and 28,789
+checks. Which frames decode depends on the capture start, so the case file
+names its start (35 words), the expected file holds the model's results at
+that start, and the run fails when its ``+start`` differs.
+
+8.1 Mutant survivors
+--------------------
+
+The sign-off's default draw of release 2.0's RTL left six of the 30 mutants
+of the whole design alive under release 1.1's bench. The following table
+gives each survivor and its answer.
+
+====  =====================================================  ============================================
+No.   Mutant                                                 Answer
+====  =====================================================  ============================================
+1     ``u_accumulate.sum_lane`` without reset                no input shows it (section 8.2)
+3     ``test_mode`` stuck at 0 at the select of the          no input shows it at the RTL (section 8.2)
+      register reset's bypass multiplexer
+12    bit 1 of the agreement count inverted where the        caught by l_drift_votes in the offsets run
+      early and late streams take it (symbols 0 to 7)
+18    ``u_dwell.before_last`` stuck at 1                     no input shows it (section 8.2)
+20    ``scan_en`` stuck at 0 at its pad                      shown at the RTL, but no check holds on the
+                                                             scan netlist too (section 8.3)
+22    rotator rounding constant 2048 made 2050               equal outputs for every input (section 8.2)
+====  =====================================================  ============================================
+
+Mutant 12 was repeated with the sign-off's command for its run
+(``mutants/runs/12.log.cmd`` with the bench of this release). It fails in
+the offsets run with
+
+.. code-block:: text
+
+   MISMATCH 2412059.158 ns: l_drift_votes channel 2: frame 0 decoded as PHR 08 PSDU 28 86 26 60 21 05 66 42 END, the model has PHR 08 PSDU 48 6f 43 f9 21 e5 cc d8 END
+
+The chip bench then catches 25 of 30, under the bar of 26. The control draw
+is met (17 of 20). The pending row of ``tb/pending`` keeps the shortfall as
+the bench's.
+
+8.2 Survivors that no input shows
+---------------------------------
+
+**Rounding constant.** In the half mode the rotator forms
+(difference x 2896 + C) >> 12. The product is a multiple of 16, so
+constants 2048 and 2050 give the same quotient for every difference.
+``python3 scripts/rotator_rounding.py --second 2050`` tries all 32,768
+differences and finds none that differs, and it fails with 2064.
+
+**Sum lane without reset.** ``sum_lane`` is loaded on every clock from the
+round counter, which is reset. Without its reset it differs from the reset
+design only from the release of the reset to the first clock edge after it.
+In that interval no accumulator stage is valid, so no SRAM word is written
+and no update reaches the peak detector, and from the first edge on both
+designs hold the same value.
+
+**Register reset bypass.** In test mode the register file's reset follows
+``rst_n`` through the bypass multiplexer of its reset stage. With the select
+stuck at 0 it follows the stage's flop instead, which ``rst_n`` clears at
+once (the core domain reset is bypassed too) and which sets at the first
+rising edge of ``core_clk``. The register file therefore leaves reset one
+clock later, and it misses only what it would take at that first edge. At
+that edge every unit that drives it (the ring port, the capture, the search,
+the despreader and the record FIFO) has left the same reset at the same
+instant and presents its reset outputs, so no request, count or status event
+arrives, and the register file's next state is its reset state in both
+designs. Only scan shifting, which the RTL does not have, sees the stage's
+flop in test mode.
+
+**before_last stuck at 1.** With a dwell of three or four symbols the
+mutant marks the phase-0 task of each middle symbol as the dwell's last. The
+accumulator then sends that task's partial sum to the peak detector as an
+update with restart, which overwrites the channel's running total and peak.
+The next update of the channel is the phase-0 task of the dwell's last
+symbol, which restarts them again before the phase-63 update that alone
+raises a detection. The state written by the extra update is thus never
+read. It would show only if the last symbol's phase-0 task were lost, which
+the window bank does only when the task queue overflows, and at LANES = 3
+the search keeps up with every sample (no run reports TASK_OVERFLOW). Release
+1.1's bench in 468 run variants and the partition's lockstep bench over
+500,000 clocks found no difference either.
+
+8.3 scan_en at its pad
+----------------------
+
+At the RTL ``scan_en`` reaches only the test enables of the partition's
+clock gates. A check in the test_mode run that raises ``scan_en`` for eight
+clocks with the search unit off finds the hypothesis counter advanced by 8
+in bits 15:4 and in bits 31:16, since its gated stages then count on every
+clock. It caught mutant 20 and passed on the synthesized netlist, but on the
+final netlist the same eight clocks shift the chip's scan chains, and the
+run then failed on the irq and output port checks
+(``MISMATCH 86716.507 ns: irq: set while IRQ_MASK is 0``). Every run must
+pass on both netlists, and every clock with ``scan_en`` at 1 shifts the
+chip's flops there, so the check was not kept. The pad's connection is
+simulated on the final netlists instead by the scan-shift step of
+``make signoff`` (``scripts/scan_shift.py``), which shifts through all four
+chains from the ``scan_en`` and ``scan_in`` pads.
+
+8.4 Starts of the chip's cases
+------------------------------
+
+Before the directed case was written, mutant 12 was run in the five tests
+with exact playbacks (workload, offsets, zero_psdu, noise_frame and align)
+at every capture start from 0 to 39, 200 runs in all. None failed on the
+mutant alone. The chip's cases carry at most 80 ppm of drift, where the
+window steps about once in 200 symbols, so a wrong vote rarely moves it.
+
+The sweep found a miss of its own. Run alone at starts 15, 27 and 37, the
+align test fails with and without the mutant. At 27 and 37 the model
+decodes other frames of e_align_dwell1 than its expected file has (section
+3.1). At 15 every frame decodes as the model's, but the chip ignores one
+detection that the model accepts::
+
+   start 15 channel 6: detection bin 5 tag 452 peak 2852  ignored by the chip, not by the model
+
+No run uses start 15, and the cause, in the chip or in the bench's judgement
+of detections that arrive near a window's decision, was not traced.
