@@ -297,7 +297,7 @@ The findings are listed in the following table.
        chip.
      - passed: outline derivation in the run record area-recovery, section
        5; routed chip at 51.90% flat (layout of commit 7276123); die 2,630 um;
-       utilization step of run release-2.0
+       utilization step of run release-2.0-try1
    * - A4
      - medium
      - The ADC's south keep-out takes 30 um of the 60 um south ring band.
@@ -310,7 +310,7 @@ The findings are listed in the following table.
        signoff`` on the new outline.
      - passed: the keep-out lies inside the core and every side's margin
        is 350 um; floorplan check, TM2.bR and keep-out steps of run
-       release-2.0
+       release-2.0-try1
    * - A5
      - medium
      - At LANES = 2 (seven bins) one bin has no mirror and still needs two

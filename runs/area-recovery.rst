@@ -273,7 +273,7 @@ pad pitch lies on the 5 nm grid.
 The adopted RTL and the outline against release 1.1 are given in the
 following table. Synthesis areas are ``make synth_area`` (every flop at its
 scan twin's area); routed areas are sign-off's cell area of the routed
-layouts (run release-2.0).
+layouts (run release-2.0-try1).
 
 ==================================  ================  ================  ========
 Figure                              Release 1.1       Release 2.0       Change

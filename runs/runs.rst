@@ -424,7 +424,7 @@ cause and fix.
      - 0
      - 543,164
      - area-recovery
-   * - release-2.0
+   * - release-2.0-try1
      - both
      - ff59508, clean checkout, empty build
      - make signoff --release: search PASS; chip 30 checks pass, mutants and record fail; 30 of 32 steps
@@ -435,3 +435,47 @@ cause and fix.
      - 0
      - 543,164
      - release-2.0
+   * - chip-r2
+     - tukuche
+     - 546950a, ID revision 0x02, outline unchanged
+     - layout from synthesis, partition of release-2.0-try1
+     - +0.783
+     - 0.00
+     - +0.061
+     - 0
+     - 0
+     - 544,095
+     - release-2.0
+   * - v1
+     - tukuche
+     - 0f55e24 bench with l_drift_votes
+     - sign-off --only design, bench, coverage, mutants: mutants 25 of 30 (bar 26), control 17 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-2.0
+   * - rec3
+     - tukuche
+     - 0f55e24 on chip-r2's layout
+     - sign-off --only with --record (rec2: bench, gatesim, size, placement, routing, parasitics, corners, power, slack, constrained, exceptions, goals; rec3: power and goals with the partition's report)
+     - +0.840
+     - 0.00
+     - +0.026
+     - \-
+     - 0
+     - 545,097
+     - release-2.0
+   * - rebuild-1.1
+     - both
+     - 665b5fa, clone, empty build
+     - make release-1.1 --release: 28 of 28 steps, both SIGNOFF PASS
+     - +0.339
+     - 0.00
+     - +0.023
+     - \-
+     - 0
+     - 597,934
+     - rebuilds
