@@ -630,6 +630,15 @@ checks. Which frames decode depends on the capture start, so the case file
 names its start (35 words), the expected file holds the model's results at
 that start, and the run fails when its ``+start`` differs.
 
+The twelve runs took 62 s of processor time in all in run v1, over the
+40 s that the sign-off advises and that the plan asks. Release 1.1's bench
+on its own RTL took 39.5 s in run rebuild-1.1 and release 2.0's RTL under
+the unchanged bench 58.8 s (run r20-rec). The RTL of release 2.0 simulates
+more slowly in Verilator: the ring run, which plays no case, took 3.35 s on
+release 1.1 and 5.11 s on release 2.0, and the break runs 5.75 s and
+10.21 s. The directed case adds about 4 s to the offsets run (2.42 s before,
+6.39 s in run v1). The sign-off notes the excess and does not fail on it.
+
 8.1 Mutant survivors
 --------------------
 
