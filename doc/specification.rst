@@ -357,9 +357,7 @@ VSS line, 6 um, a VDD line, both 12 um wide, and 4 um to the pad cells. The
 ring's north and south sides are TopMetal2 lines over 5 um wide that run
 side by side for far more than 50 um, which TM2.bR keeps 5 um apart. Its
 east and west sides are TopMetal1, where TM1.b asks 1.64 um, and have the
-same 6 um. The lines keep release 1.0's width, with which the chip's grid
-dropped 0.419% on VDD and 0.301% on VSS (Run record: release 1.0,
-section 2) of its 2% share. The pad cells' own TopMetal1 stands 2 um and
+same 6 um. The lines keep release 1.0's width. The pad cells' own TopMetal1 stands 2 um and
 their TopMetal2 23.5 um or more inside their inner edge, so the 4 um leave
 6 um of TopMetal1 between the ring and the pads.
 
@@ -501,6 +499,19 @@ than 5 um keep 5 um apart wherever they run side by side for more than 50 um
 
 The static IR-drop limit is 3% of each core rail in total, shared as 2% at
 ``tukuche`` and 1% inside ``search``, since the drops of the two levels add.
+
+The chip's share is held by the grid above, fed from the eight VDD and VSS
+pad pairs through the two 12 um ring lines of section 6.1. In release 2.0
+the chip's grid drops 0.77% on VDD (9.21 mV) and 0.25% on VSS at the
+typical corner in the workload, and the partition's own grid 0.04% and
+0.02% (run release-2.0), which leaves 1.2 points of the chip's 2% share.
+The worst VDD point lies in the 60 um channel west of the partition,
+halfway up, at the core clock trunk's buffer ``core_clk_trunk_2``
+(x 375.6 um, y 1,323.5 um). The columns beside the partition, in the west
+and east channels, drop 0.67% to 0.77%, and the rest of the core 0.47% to
+0.56%. Release 1.1 dropped 0.42% near the same point (run rebuild-1.1),
+with the same pad order and its channels barely above the rest of its core.
+The cause of the rise beside the partition was not traced.
 
 AVDD and AVSS run from their analog pads to the ADC's south pins as dedicated
 wires sized for the ADC's 12 mA by the technology LEF's DC current densities:

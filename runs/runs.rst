@@ -479,3 +479,36 @@ cause and fix.
      - 0
      - 597,934
      - rebuilds
+   * - drc-r2
+     - tukuche
+     - chip-r2's filled GDS (the release-2.0 GDS, same md5 sum)
+     - sign-off --only drc without the release bars: 863 rules and density, 3 of 4 items; metal1_pin_Offgrid fails inside the kit's 512x64 SRAM
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,048
+     - \-
+     - release-2.0
+   * - ci-8e99e2f
+     - both
+     - 8e99e2f, clean clone, empty HOME
+     - .ci/run: 11 of 11 steps in 50 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - README
+   * - release-2.0
+     - both
+     - 8e99e2f, clean checkout, empty build
+     - make signoff --release: search SIGNOFF PASS (29); chip 31 checks pass, mutants fail (25 of 30); 31 of 32 steps; layout equal to chip-r2
+     - +0.840
+     - 0.00
+     - +0.026
+     - \-
+     - 0
+     - 545,097
+     - release-2.0

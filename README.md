@@ -5,124 +5,137 @@ searcher and despreader in IHP SG13G2 at 120 MHz. It channelizes a 40 MHz
 slice sampled by an on-chip dual 10-bit ADC, searches every channel and
 sample phase against eight frequency-offset bins, and despreads the frames
 that it finds into records on a byte-wide output port. Registers are reached
-over a serial register ring. Release 2.0 holds 48,545 standard cells at
-synthesis (25,796 at the chip level, 22,749 in the partition; 54,467 in
-release 1.1), six SRAMs, the ADC as a black box and 64 pads on a die of
-2,630 um square (2,752 um in release 1.x). It is built at two levels:
-`tukuche` (the chip) and the hardened partition `search`. Release 2.0 is a
-respin of release 1.1 with less standard-cell area and a smaller die, the
-same function clock for clock.
+over a serial register ring. Release 2.0 holds 48,579 standard cells at
+synthesis (25,830 at the chip level and 22,749 in the partition,
+sign-off's count of run release-2.0; release 1.1: 54,467), six SRAMs, the
+ADC as a black box and 64 pads on a die of 2,630 um square (2,752 um in
+release 1.x). It is built at two levels: `tukuche` (the chip) and the
+hardened partition `search`. Release 2.0 is a respin of release 1.1 with
+less standard-cell area and a smaller die, the same function clock for
+clock, and the ID register's revision byte raised to 0x02.
 
 ![Routed chip](doc/images/tukuche_routed.png)
 
 ![Routed partition by unit](doc/images/search_units.png)
 
-The first picture is the routed chip of release 2.0 (layout of commit 7276123, as rebuilt by run release-2.0), with
-the routed partition as a block: the history SRAMs in the north-east, the
-partition in the middle, the ADC centred on the south edge with the
-channelizer west and east of it. The second shows the routed partition with
-its cells coloured by unit: the two accumulator SRAMs along the north edge,
-the eight channel windows across the west and centre, the three lanes in
-the east, and buffers and gates with generated names in grey.
+The first picture is the routed chip of release 2.0 (the layout of run
+chip-r2, which run release-2.0 rebuilt to the same md5 sums), with the routed partition as a
+block: the history SRAMs in the north-east, the partition in the middle,
+the ADC centred on the south edge with the channelizer west and east of it.
+The second shows the routed partition with its cells coloured by unit: the
+two accumulator SRAMs along the north edge, the eight channel windows across
+the west and centre, the three lanes in the east, and buffers and gates
+with generated names in grey.
 
 ## Status
 
-**Release 2.0 is not signed off.** From a clean checkout of commit
-ff59508 with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`
-(run release-2.0, recorded in `runs/release-2.0.rst`) rebuilt both levels
-from the sources in 99 minutes and passed 30 of its 32 steps. `search` gave
-`SIGNOFF PASS` with the release bars (29 checks, the record check 17 of
-17). `tukuche` passed 30 checks and failed two: the mutant draw (the locked
-chip bench catches 24 of 30, under the bar of 85%, listed in `tb/pending`)
-and the record check (the chip's figures had been recorded from a partial
-run; the whole run's figures are recorded since, run r20-rec). The
-comparison step failed on a path fault of its own build, fixed in commit
-205a47d and passing since (12 of 12 runs equal). Every figure below comes
-from run release-2.0 unless its row names another.
+**Release 2.0 is commit 8e99e2f and is not signed off at the chip level.**
+From a clean checkout of that commit with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--release` (run release-2.0,
+`runs/release-2.0.rst`) rebuilt both levels from the sources in 145
+minutes and passed 31 of its 32 of its steps. `search` gave `SIGNOFF PASS` with the release bars (29 checks), and `tukuche` passed 31 checks and failed one, the mutant check: `SIGNOFF FAIL tukuche (not signed off): 31 passed; failed: mutants`. Every other step passed, the hand-off folder was rebuilt from the release layout (21 files, commit 8e99e2f in its manifest), and every figure below comes from that run unless its row names another.
 
-Release 2.0 cuts the standard-cell area of
-both levels at synthesis by 10.61% against release 1.1's RTL synthesized
-with the same settings (1,069,384 um2 against 1,196,275 um2, every flop at
-its scan twin's area; `runs/area-recovery.rst`) and the die by 8.7% (2,630
-um square against 2,752 um). The lanes (shift-and-add products, one
-coefficient select for each mirror pair, fewer pipeline registers), the
-channelizer (one-clock branch sums from the history taps, narrower
-multipliers, one-hot coefficient selects), the accumulator, task queue and
-peak detector are new; the chip level's other units are release 1.1's. The
-ring margins were derived side by side from the kit's rules (350 um a side
-in place of 380; Tukuche-PS Specification, section 6.1). The partition's
-det\_ and sts\_ ports and the channelizer's sample stream equal release
-1.1's on every clock of the chip bench (`make compare`, 12 of 12 runs,
-3,098,446 clocks), and lockstep benches hold the lane, the partition and
-the channelizer to release 1.1's. The ID register keeps 0x544B01 and its
-revision byte 0x01, which the locked bench reads, so it does not tell
-release 2.0 from release 1.x.
+The chip's one open item is the mutant bar. The chip bench catches 25 of
+the 30 mutants of the sign-off's default draw, one under the bar of 26, and
+17 of 20 control mutants (bar 14). Three additions were made to the bench
+for the six survivors of release 1.1's bench: a directed case of eight
+frames at 2,500 ppm drift (`l_drift_votes`, in the offsets run), which
+catches the despreader's agreement-bit mutant; a test-mode check of
+`scan_en`, which caught its mutant at the RTL but failed on the final
+netlist, where `scan_en` shifts the chip's chains, and was not kept; and a
+sweep of all 40 capture starts of the exact playbacks, which caught
+nothing. Of the five survivors, the rotator's rounding constant gives the
+same output on every input but stays undecided for the sign-off's prover,
+three (the sum-lane register without reset, the register reset bypass's
+test_mode select and the dwell's before_last flag) change no output on any
+input, and `scan_en` at its pad is simulated only on the netlist by the
+scan-shift step (`doc/testbench.rst`, section 8). `tb/pending` holds the
+row, and at `--release` nothing may be open, so `tukuche` ends in
+`SIGNOFF FAIL` on that check alone.
+
+Release 2.0 cuts the standard-cell area of both levels at synthesis by
+10.56% against release 1.1's RTL synthesized with the same settings
+(1,069,938 um2 against 1,196,275 um2, every flop at its scan twin's area;
+`make synth_area`, run release-2.0) and the die by 8.7% (2,630 um square
+against 2,752 um). The lanes, the channelizer, the accumulator, task queue
+and peak detector are new, and the chip level's other units are release
+1.1's. The ring margins were derived side by side from the kit's rules
+(Tukuche-PS Specification, section 6.1). The partition's det\_ and sts\_
+ports and the channelizer's sample stream equal release 1.1's on every
+clock of the chip bench (`make compare`, 12 of 12 runs, 3,213,158
+clocks). The ID register reads 0x544B0238 (revision 0x02) in release 2.0
+and 0x544B0138 in releases 1.0 and 1.1, so production test and software
+can tell them apart.
 
 **Release 1.1 is commit 665b5fa** (`runs/release-1.1.rst`) and **release
-1.0 is commit 6ae8f18** (`runs/release-1.0.rst`). `make release-1.1` and
-`make release-1.0` rebuild each from a clone checked out at its commit in
-`build/release-N/tree` and run that commit's own `make signoff` there (not
-in CI; about an hour each at 8 threads). A rebuild of release 1.1 this way
-(before the clone replaced an archive of the files) passed 27 of 28 steps,
-both sign-off runs `SIGNOFF PASS` with `--release`; the hand-off step failed
-only because the archive had no commit to name, which the clone now gives.
-Release 1.0's rebuild was not run in this session. ECO 1's 30 registers are
-in scan chain 1 (3,210 flops), and its route touched 690 nets.
+1.0 is commit 6ae8f18** (`runs/release-1.0.rst`). `make release-1.1`
+rebuilt release 1.1 from a clone at its commit in this session (run
+rebuild-1.1, `runs/rebuilds.rst`): 28 of 28 steps, both levels
+`SIGNOFF PASS` with `--release`. `make release-1.0` was not run in this
+session.
 
 ## Targets and results
 
 The specification's targets and release 2.0's results are given in the
-following table, with release 1.1's beside them where they differ.
+following table, with release 1.1's beside them where they differ. Every
+figure comes from run release-2.0 unless its row names another run.
 
 | Target | Specification | Release 2.0 | Release 1.1 | Run or step |
 |---|---|---|---|---|
-| Standard-cell area at synthesis | at least 10% below release 1.1's RTL (goal of release 2.0) | 1,069,384 um2, 10.61% below (partition 578,976, chip 490,408) | 1,196,275 um2 | release-2.0 synth-area |
-| Cells at synthesis | about 53,000 (runs/sizing.rst) | 48,545 (partition 22,749, chip 25,796) | 54,467 | make synth |
-| Die area | at least 5% below release 1.1, side at most 2,682 um (goal); 7,573,504 um2 locked ceiling | 2,630 um square, 6,916,900 um2 (8.7% below) | 2,752 um, 7,573,504 um2 | release-2.0 goals |
-| Utilization | 52% flat, fixing the core at RTL freeze | core 1,929.60 x 1,927.80 um; 51.90% flat as routed, 50.8% placed (chip own 45.9%, partition 59.7%) | 50.7% placed flat | release-2.0 utilization |
-| Clock periods | core 120 MHz, ADC 40 MHz, ring 10 MHz | 8.333, 25 and 100 ns in func mode; core 40 ns in shift | | release-2.0 |
-| Setup, slow corner | 0 ns or more, 5% OCV, 250 ps uncertainty | search +1.168 ns, tukuche +0.621 ns | search +0.452, chip +0.339 ns | release-2.0 sign-off |
-| Hold, every corner | 0 ns or more | search +0.060 ns, tukuche +0.066 ns | +0.074, +0.023 ns | release-2.0 sign-off |
-| Flat timing, both levels | 0 ns or more | func: setup +0.620 ns slow, hold +0.060 ns fast; shift: setup +1.185 ns, hold +0.060 ns | func +0.339 / +0.023 ns | release-2.0 flat timing |
-| Insertion delay, core_clk | at most 3.5 ns from the pad | 2.394 ns, both levels flat, slow corner | 2.508 ns | release-2.0 clocks |
-| Skew, core_clk | at most 0.6 ns | 0.266 ns over 10,816 register clock pins of both levels | 0.363 ns | release-2.0 clocks |
-| Port and ADC timing | ring 40/45 ns, output 15 ns into 10 pF, ADC 10/2 ns | every target met in both modes at three corners; ADC window setup +15.47 ns, hold +0.81 ns (slow), 20 of 20 pins | | release-2.0 port timing |
-| Scan shift | four chains, 25 MHz | chains of 2,828, 2,829, 2,832 and 2,829 flops, 0 mismatches | 0 mismatches | release-2.0 scan-shift |
-| Static IR | 3% per core rail (2% chip, 1% partition) | VDD 0.768% + 0.036% = 0.804%, VSS 0.253% + 0.022% = 0.275% | VDD 0.454%, VSS 0.325% | release-2.0 ir-split |
-| Power, workload | reported against release 1.1 | chip 88.48 mW (pads 36.51 mW; 0.887 of release 1.1), partition 16.58 mW, typical corner | chip 99.76 mW, partition 23.0 mW | release-2.0 power |
-| Hypothesis rate | at least 256 Mhyp/s | 256 Mhyp/s | | release-2.0 bench |
-| Bench | every run passes, both simulators | 12 of 12 runs at each level in Verilator (sign-off: chip 17 items, partition 15) and in the four-state simulator (bench-sim, 12 of 12) | 12 of 12 | release-2.0 bench, bench-sim |
-| Clock for clock with release 1.1 | zero differences at the partition's ports and the sample stream | 12 of 12 runs equal, 3,098,446 clocks (commit 205a47d; the release run's step failed on a path fault); lockstep benches 0 mismatches | | make compare, release-2.0 lockstep |
-| Coverage | 90% of lines and branches | chip 99.1% / 98.7%, partition pass | chip 99.2 / 98.8%, partition 98.8 / 97.7% | release-2.0 |
-| Mutants | 85% of 30; 70% of 20 control | partition passes; chip 24 of 30 (open, tb/pending) | chip 27 of 30, partition 26 of 30 | release-2.0 |
-| DRC, LVS | no marker | pass at both levels (release: main rules and density); LVS 25 of 25 items at the chip | pass | release-2.0 |
-| ADC keep-out, supply EM and nets, TM2.bR | 0 faults | 0 faults in each step | 0 faults | release-2.0 |
-| Pad list and hand-off | 64 pads in order; GDS, LEF, Liberty, netlists, SPEF, SDC | 64 pads, 0 disagreements; 21 files from the release layout, 0 faults, each SPEF from its corner's extraction | 21 files | release-2.0 pad-list, handoff |
-| Unit benches, break region | every case | 45 of 45 unit cases; region of 8 tags holds | 97 of 97 | release-2.0 unit, breaks |
+| Standard-cell area at synthesis | at least 10% below release 1.1's RTL (goal of release 2.0) | 1,069,938 um2, 10.56% below (partition 578,976, chip 490,962) | 1,196,275 um2 | synth-area |
+| Cells at synthesis | about 53,000 (runs/sizing.rst) | 48,579 (partition 22,749, chip 25,830), sign-off's size check | 54,467 | sign-off size |
+| Die area | at least 5% below release 1.1, side at most 2,682 um (goal); 6,916,900 um2 locked | 2,630 um square, 6,916,900 um2 (8.7% below release 1.1) | 2,752 um, 7,573,504 um2 | sign-off goals |
+| Utilization | 52% flat, fixing the core at RTL freeze | core 1,929.60 x 1,927.80 um; 50.8% placed flat (utilization step) | 50.7% placed flat | utilization |
+| Clock periods | core 120 MHz, ADC 40 MHz, ring 10 MHz | 8.333, 25 and 100 ns in func mode; core 40 ns in shift | | sign-off |
+| Setup, slow corner | 0 ns or more, 5% OCV, 250 ps uncertainty | search +1.168 ns, tukuche +0.840 ns | search +0.452, chip +0.339 ns | sign-off slack |
+| Hold, every corner | 0 ns or more | search +0.060 ns, tukuche +0.026 ns | +0.074, +0.023 ns | sign-off slack |
+| Flat timing, both levels | 0 ns or more | func: setup +0.839 ns slow, hold +0.026 ns fast; shift: setup +1.055 ns, hold +0.026 ns | func +0.339 / +0.023 ns | flat-* |
+| Insertion delay, core_clk | at most 3.5 ns from the pad | 2.525 ns, both levels flat, slow corner | 2.508 ns | clocks |
+| Skew, core_clk | at most 0.6 ns | 0.289 ns over 10,811 register clock pins of both levels | 0.363 ns | clocks |
+| Port and ADC timing | ring 40/45 ns, output 15 ns into 10 pF, ADC 10/2 ns | every target met in both modes at three corners; ADC window setup +15.32 ns, hold +0.93 ns (slow), 20 of 20 pins | | port-* |
+| Scan shift | four chains, 25 MHz | chains of 2,829 or 2,830 flops, 0 mismatches | 0 mismatches | scan-shift |
+| Static IR | 3% per core rail (2% chip, 1% partition) | VDD 0.768% + 0.036% = 0.804%, VSS 0.249% + 0.022% = 0.272% | VDD 0.454%, VSS 0.325% | ir-split |
+| Power, workload | reported against release 1.1 | chip 88.72 mW (pads 36.51 mW; 0.889 of release 1.1), partition 16.58 mW, typical corner | chip 99.76 mW, partition 23.0 mW | sign-off power |
+| Hypothesis rate | at least 256 Mhyp/s | 256 Mhyp/s | | sign-off bench |
+| Bench | every run passes, both simulators | 12 of 12 runs at each level in Verilator and in the four-state simulator (bench-sim, 12 of 12) | 12 of 12 | sign-off bench, bench-sim |
+| Clock for clock with release 1.1 | zero differences at the partition's ports and the sample stream | 12 of 12 runs equal over 3,213,158 clocks; lockstep benches 0 mismatches | | compare, lockstep |
+| Coverage | 90% of lines and branches | chip 99.1% / 98.7%, partition 98.8% / 97.8% | chip 99.2 / 98.8%, partition 98.8 / 97.7% | sign-off coverage |
+| Mutants | 26 of 30; 14 of 20 control | partition 26 of 30, 17 of 20; chip 25 of 30 (open, tb/pending), 17 of 20 | chip 27 of 30, partition 26 of 30 | sign-off mutants |
+| DRC, LVS | no marker | pass at both levels (release: main rules and density, 591 rules at the chip); LVS pass | pass | sign-off drc, lvs |
+| Kit's extra DRC rules | no marker | 863 rules and density: one rule fails, metal1_pin_Offgrid, 2,048 markers inside the kit's 512x64 SRAM cell | 3 of 3 items (drc-eco1) | drc-r2 |
+| ADC keep-out, supply EM and nets, TM2.bR | 0 faults | 0 faults in each step | 0 faults | keepout, adc-supply-*, tm2 |
+| Pad list and hand-off | 64 pads in order; GDS, LEF, Liberty, netlists, SPEF, SDC | 64 pads, 0 disagreements; 21 files from the release layout, 0 faults | 21 files | pad-list, handoff |
+| Unit benches, break region | every case | 45 of 45 unit cases; region of 8 tags holds | 97 of 97 | unit, breaks |
 
 ## Open and not judged
 
-- The chip's mutant draw: the locked bench catches 24 of 30 mutants, under
-  the bar of 85%. One survivor (the rotator's half-mode rounding constant
-  2048 made 2050) is equivalent by arithmetic, which
-  `python3 scripts/rotator_rounding.py --second 2050` shows over every input
-  and the sign-off's prover does not; without it 24 of 29 (83%). The others
-  are the accumulator's sum-lane register without reset, the register-reset
-  bypass's test_mode pin, the despreader's agreement bit and scan_en at its
-  pad (three survivors since release 1.0), and the dwell's before_last flag
-  stuck at 1, which neither 468 variants of the locked bench nor the
-  partition's lockstep tell apart. A thirteenth bench run that caught one
-  survivor of an earlier draw was left out, since the sign-off's design
-  check allows 12 runs and it caught none in the final draw. The locked bench cannot change, and the
-  unit benches do not count at a release. `tb/pending` holds the row.
+- The chip's mutant bar: 25 of 30 against 26 (section Status). The row in
+  `tb/pending` gives the survivors and their arguments, and
+  `doc/testbench.rst`, section 8, the three bench additions. At `--release`
+  the row makes `tukuche` fail, so release 2.0 is not signed off at the
+  chip level.
+- The kit's extra DRC rules (run drc-r2 on the release GDS, 863 rules and
+  density): every rule passes but metal1_pin_Offgrid, whose 2,048 markers
+  (the report's limit) are Metal1 pin shapes of the kit's cell
+  RM_IHPSG13_1P_BLDRV inside the two 512x64 accumulator SRAMs, 1 nm off the
+  5 nm grid. The kit's own GDS of that SRAM holds 795 such shapes. No layout
+  change of the project removes them (`runs/release-2.0.rst`, section 4).
+- The chip bench's twelve runs take 62 s of processor time (run v1), over
+  the 40 s that the plan asks and the sign-off advises. Release 2.0's RTL
+  needs about 1.5 times release 1.1's simulation time in Verilator (59 s
+  under the unchanged bench, 39.5 s for release 1.1), and the directed case
+  adds about 4 s (`doc/testbench.rst`, section 8).
+- Release 1.0's rebuild (`make release-1.0`) was not run in this session.
+- The align test fails when run alone at a capture start of 15 words: the
+  chip ignores one detection of channel 6 that the model accepts. No run
+  uses that start, and the cause (chip or the bench's judgement of
+  detections near a window's decision) was not traced
+  (`doc/testbench.rst`, section 8.4).
 - The chip level's own units were cut too (130 clock gates, 38,600 um2 less)
   and taken back, since the chip's scripted tree then gave 1.634 ns of skew
   (`runs/area-recovery.rst`, section 3.4).
 - Mirror-pair product sharing in the lanes was not built: with release
   1.1's bin order at the lane's buffer it needs 11 product units, not 8.
-- The ID register reads the same in releases 1.0, 1.1 and 2.0.
-- Release 1.0's rebuild (`make release-1.0`) was not run in this session;
-  release 1.1's rebuild ran before the hand-off could name its commit.
 - A break with a frame in flight is judged leniently only, and its
   arithmetic is checked by `python3 -m model.breaks --check` on an abstract
   timing of the RTL. A pause shorter than the channelizer's drain is argued,
@@ -132,8 +145,6 @@ following table, with release 1.1's beside them where they differ.
   HYP_COUNT within six samples) are listed in `doc/testbench.rst`.
 - The ADC's whole window at every corner is timed by the project's port
   timing only; the bond pads' metal is outside the sign-off's parasitics.
-- At a release the sign-off leaves out the kit's extra DRC rules; they were
-  not run on release 2.0's layout.
 - The hand-off SPEF of each corner is an extraction with that corner's
   rules (the kit's patterns rules at typical, copies at 1.12 and 0.88 times
   their capacitance), not the files that sign-off timed.
@@ -152,7 +163,9 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs
 and on the chip, the chip bench in the four-state simulator, the
 clock-for-clock comparison against release 1.1's committed trace, both
 flows through global placement, `signoff --early` on both levels, the
-floorplan check and the equivalence check of the partition. A run of `.ci/run` on a clean clone of commit ff59508 with an empty HOME passed 11 of 12 steps in 49 minutes; the comparison step failed on the path fault that commit 205a47d fixes.
+floorplan check and the equivalence check of the partition. A run of
+`.ci/run` on a clean clone of commit 8e99e2f with an empty HOME passed all
+11 steps in 50 minutes (run ci-8e99e2f).
 
     make ci                      # CI
     make signoff                 # both levels to GDS, sign-off whole, the project's checks
@@ -168,6 +181,7 @@ floorplan check and the equivalence check of the partition. A run of `.ci/run` o
     make routed_picture          # the pictures of doc/images
     make release-1.1             # release 1.1 rebuilt from its commit, with its own make signoff
     make release-1.0             # the same for release 1.0
+    python3 -m model.vectors --directed   # the directed chip cases of tests/cases/directed
 
 `make signoff` builds both levels from the sources where an input's content
 changed, runs `signoff` whole on the partition and then on the chip, and
@@ -203,7 +217,7 @@ equivalence tools that `tools/README.rst` names with their versions.
 |---|---|
 | `doc/` | specification, interface, integration notes, pad list, testbench, unit documents, design review |
 | `rtl/` | SystemVerilog of release 2.0, one module per file |
-| `tb/` | chip testbench (locked, release 1.1's), ADC model, analog pad model, open items (`tb/pending`) |
+| `tb/` | chip testbench (release 1.1's, grown by addition in release 2.0), ADC model, analog pad model, open items (`tb/pending`) |
 | `model/` | Python reference model and test-vector generators |
 | `tests/` | unit benches, test cases, bad inputs of the project's checks |
 | `constraints/` | SDC of both levels, by mode |
