@@ -33,7 +33,13 @@ with generated names in grey.
 From a clean checkout of that commit with an empty build folder,
 `make signoff SIGNOFF_FLAGS=--release` (run release-2.0,
 `runs/release-2.0.rst`) rebuilt both levels from the sources in 145
-minutes and passed 31 of its 32 of its steps. `search` gave `SIGNOFF PASS` with the release bars (29 checks), and `tukuche` passed 31 checks and failed one, the mutant check: `SIGNOFF FAIL tukuche (not signed off): 31 passed; failed: mutants`. Every other step passed, the hand-off folder was rebuilt from the release layout (21 files, commit 8e99e2f in its manifest), and every figure below comes from that run unless its row names another.
+minutes and passed 31 of its 32 steps. `search` gave `SIGNOFF PASS` with
+the release bars (29 checks), and `tukuche` passed 31 checks and failed
+one, the mutant check (`SIGNOFF FAIL tukuche (not signed off): 31 passed;
+failed: mutants`). Every other step passed, and the hand-off folder was
+rebuilt from the release layout (21 files, commit 8e99e2f in its
+manifest). The figures in this README come from that run unless they name
+another, and the documents were updated in later commits.
 
 The chip's one open item is the mutant bar. The chip bench catches 25 of
 the 30 mutants of the sign-off's default draw, one under the bar of 26, and
