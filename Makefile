@@ -121,6 +121,26 @@ bench_sim:
 	@rm -rf $(BUILD)/bench_sim
 	@$(PYTHON) scripts/bench_sim.py --design design.json --out $(BUILD)/bench_sim --jobs $(BENCH_SIM_JOBS)
 
+# The scan_en check (Tukuche-PS Chip Testbench, section 8.3): the chip bench
+# with +scan_en_check, at the RTL only, once in the four-state simulator and
+# once in Verilator (the comparison's build of the chip bench, which adds a
+# trace of the partition's ports). No run of design.json passes the plusarg.
+# A run passes only with its SCAN_EN CHECK line, and the target fails unless
+# both pass.
+SCAN_EN_CHECK = +test=test_mode +scan_en_check
+
+.PHONY: scan_en_check
+scan_en_check: $(COMPARE)/new/obj/bench
+	@rm -rf $(BUILD)/scan_en_check
+	@status=0; \
+	 $(PYTHON) scripts/bench_sim.py --plusargs "$(SCAN_EN_CHECK)" --require "SCAN_EN CHECK:" \
+	   --out $(BUILD)/scan_en_check/simulator --jobs 1 || status=1; \
+	 $(PYTHON) scripts/bench_sim.py --binary $(abspath $(COMPARE)/new/obj/bench) --require "SCAN_EN CHECK:" \
+	   --plusargs "$(SCAN_EN_CHECK) +verilator+seed+1 +verilator+rand+reset+1 +trace=$(abspath $(BUILD))/scan_en_check/verilator/run00.trace" \
+	   --out $(BUILD)/scan_en_check/verilator --jobs 1 || status=1; \
+	 grep -h "SCAN_EN CHECK:" $(BUILD)/scan_en_check/*/run00.log; \
+	 test $$status -eq 0
+
 # ============================================================================
 # Content stamps
 # ============================================================================
@@ -275,12 +295,12 @@ include tools/equivalence.mk
 # result and time to $(BUILD)/ci/steps.txt.  The sign-off configurations name
 # build/, so CI runs there.
 CI_SIGNOFF ?= lock,design,bench,coverage,mutants
-CI_STEPS    = tools signoff-search signoff-tukuche bench-sim compare flow-search flow-tukuche early-search early-tukuche \
-              floorplan equivalence
+CI_STEPS    = tools signoff-search signoff-tukuche bench-sim compare scan-en-check flow-search flow-tukuche early-search \
+              early-tukuche floorplan equivalence
 CI_MAKE     = $(MAKE) --no-print-directory PARTITION_VIEWS=placed
 
 .PHONY: ci ci-flow ci-steps $(addprefix ci-,$(CI_STEPS))
-ci: ci-tools ci-signoff-search ci-signoff-tukuche ci-bench-sim ci-compare ci-flow
+ci: ci-tools ci-signoff-search ci-signoff-tukuche ci-bench-sim ci-compare ci-scan-en-check ci-flow
 ci-flow: ci-flow-search ci-flow-tukuche ci-early-search ci-early-tukuche ci-floorplan ci-equivalence
 ci-steps:
 	@echo $(CI_STEPS)
@@ -311,6 +331,9 @@ ci-bench-sim:
 ci-compare:
 	$(call ci_step,compare,$(MAKE) --no-print-directory compare)
 
+ci-scan-en-check: ci-compare
+	$(call ci_step,scan-en-check,$(MAKE) --no-print-directory scan_en_check)
+
 ci-flow-search:
 	$(call ci_step,flow-search,$(CI_MAKE) search_global)
 ci-flow-tukuche: ci-flow-search
@@ -334,18 +357,20 @@ clean:
 # Sign-off
 # ============================================================================
 
-# Both levels from the sources to GDS, ECO 1 on the released chip, a whole
-# sign-off run of the partition and then of the chip, and the project's own
-# checks on the final layouts: the ADC keep-out, the ADC supply's nets and
-# current density, TopMetal2 spacing, the IR split of both levels,
-# utilization, insertion delay, skew and clock slew across both levels, flat
-# timing and the port and ADC timing in every mode and corner, the scan
-# shift, the four-state start-up, the pad list against the routed chip, the
-# hand-off folder, the unit testbenches and the break region's derivation.
-# Every step runs, each logs to $(SIGNOFF_LOGS)/STEP.log and adds its result
-# to steps.txt there; the target fails if any step did.
+# Both levels from the sources to GDS, a whole sign-off run of the
+# partition and then of the chip, the synthesis area, the chip bench in the
+# four-state simulator, the comparison with release 1.1 and its lockstep
+# benches, the scan_en check at the RTL, and the project's own checks on the
+# final layouts: the ADC keep-out, the ADC supply's nets and current density,
+# TopMetal2 spacing, the IR split of both levels, utilization, insertion
+# delay, skew and clock slew across both levels, flat timing and the port
+# and ADC timing in every mode and corner, the scan shift, the four-state
+# start-up, the pad list against the routed chip, the hand-off folder, the
+# unit testbenches and the break region's derivation. Every step runs, each
+# logs to $(SIGNOFF_LOGS)/STEP.log and adds its result to steps.txt there;
+# the target fails if any step did.
 SIGNOFF_CHIP = tukuche
-SIGNOFF_STEPS = layout signoff-search signoff-$(SIGNOFF_CHIP) synth-area bench-sim compare lockstep keepout adc-supply-em adc-supply-net tm2 ir-split \
+SIGNOFF_STEPS = layout signoff-search signoff-$(SIGNOFF_CHIP) synth-area bench-sim compare scan-en-check lockstep keepout adc-supply-em adc-supply-net tm2 ir-split \
                 utilization clocks flat-func-slow flat-func-typical flat-func-fast flat-shift-slow flat-shift-typical \
                 flat-shift-fast port-func-slow port-func-typical port-func-fast port-shift-slow port-shift-typical \
                 port-shift-fast scan-shift startup pad-list handoff unit breaks
@@ -398,6 +423,7 @@ signoff:
 	$(call signoff_step,synth-area,$(MAKE) --no-print-directory synth_area)
 	$(call signoff_step,bench-sim,$(MAKE) --no-print-directory bench_sim)
 	$(call signoff_step,compare,$(MAKE) --no-print-directory compare-release)
+	$(call signoff_step,scan-en-check,$(MAKE) --no-print-directory scan_en_check)
 	$(call signoff_step,lockstep,$(MAKE) --no-print-directory -k lane-lockstep channelizer-lockstep search-lockstep)
 	$(call signoff_step,keepout,$(PYTHON) scripts/check_keepout.py --def $(FINAL_CHIP).def --gds $(FINAL_CHIP).gds --build $(BUILD))
 	$(call signoff_step,adc-supply-em,$(PYTHON) scripts/check_adc_supply_em.py --def $(FINAL_CHIP).def --build $(BUILD))

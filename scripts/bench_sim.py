@@ -11,6 +11,11 @@ models) in the simulator that SIMULATE_BENCH names, four states from X.  A
 run passes only on its BENCH PASS line with no BENCH FAIL, no MISMATCH and
 a clean exit within the time limit.  Every run is tried; the script fails if
 any run did not pass.
+
+With --plusargs it runs the given plusargs in place of the description's
+runs, with --binary it runs a Verilator build of the bench in place of the
+simulator, and with --require a run passes only if its output holds a line
+with that text as well.
 """
 
 import argparse
@@ -36,13 +41,16 @@ KIT_MODELS = ["sg13g2_stdcell/verilog/sg13g2_udp.v",
 MODELS = ["tb/adc_dual10_model.sv", "tb/analog_pad_model.sv"]
 
 
-def run_one(command, files, plusargs, folder, name, timeout):
-    listing = folder / f"{name}.f"
-    listing.write_text("\n".join([str(path) for path in files] + shlex.split(plusargs)) + "\n")
+def run_one(command, files, plusargs, folder, name, timeout, binary=None, required=None):
+    if binary:
+        argv = [str(binary)] + shlex.split(plusargs)
+    else:
+        listing = folder / f"{name}.f"
+        listing.write_text("\n".join([str(path) for path in files] + shlex.split(plusargs)) + "\n")
+        argv = shlex.split(command) + [str(listing)]
     start = time.time()
     try:
-        done = subprocess.run(shlex.split(command) + [str(listing)], capture_output=True, text=True,
-                              cwd=ROOT, timeout=timeout)
+        done = subprocess.run(argv, capture_output=True, text=True, cwd=ROOT, timeout=timeout)
         output = done.stdout + done.stderr
         code = done.returncode
     except subprocess.TimeoutExpired as expired:
@@ -61,6 +69,8 @@ def run_one(command, files, plusargs, folder, name, timeout):
         verdict = f"failed, exit {code}"
     elif "BENCH PASS" not in [line.strip() for line in lines]:
         verdict = "failed, no BENCH PASS line"
+    elif required and not any(required in line for line in lines):
+        verdict = f"failed, no line with {required!r}"
     else:
         verdict = "passed"
     return name, plusargs, verdict, seconds
@@ -73,10 +83,17 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a run may take")
     parser.add_argument("--only", help="run only the runs whose plusargs hold this text")
+    parser.add_argument("--plusargs", action="append",
+                        help="run these plusargs in place of the description's runs (repeatable)")
+    parser.add_argument("--binary", help="a Verilator build of the bench, run in place of the simulator")
+    parser.add_argument("--require", help="a run passes only with a line that holds this text")
     args = parser.parse_args()
 
     command = os.environ.get("SIMULATE_BENCH")
-    if not command:
+    if args.binary:
+        if not Path(args.binary).is_file():
+            sys.exit(f"bench_sim: no bench build {args.binary}")
+    elif not command:
         sys.exit("bench_sim: SIMULATE_BENCH is not set; make passes it from the tool layer")
     design = json.loads((ROOT / args.design).read_text())
     bench = design["bench"]
@@ -89,7 +106,8 @@ def main():
     if missing:
         sys.exit(f"bench_sim: missing inputs: {', '.join(missing)}")
 
-    runs = [(index, plusargs) for index, plusargs in enumerate(bench["plusargs"])
+    listed = args.plusargs if args.plusargs else bench["plusargs"]
+    runs = [(index, plusargs) for index, plusargs in enumerate(listed)
             if not args.only or args.only in plusargs]
     if not runs:
         sys.exit("bench_sim: no run to do")
@@ -97,7 +115,8 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_one, command, files, plusargs, folder.resolve(), f"run{index:02d}", args.timeout)
+        futures = [pool.submit(run_one, command, files, plusargs, folder.resolve(), f"run{index:02d}", args.timeout,
+                               args.binary, args.require)
                    for index, plusargs in runs]
         for future in futures:
             results.append(future.result())

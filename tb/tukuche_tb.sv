@@ -106,6 +106,10 @@ module tukuche_tb;
 
   string  first_test;
 
+  // +scan_en_check runs the scan_en check alone (test_scan_en below). No run
+  // of the design description passes it.
+  bit     scan_en_check = 0;
+
   initial begin
     string names [$];
     if (!$value$plusargs("test=%s", test_name))
@@ -130,6 +134,13 @@ module tukuche_tb;
     adc_period_ns = 25.0 / (1.0 + adc_ppm * 1.0e-6);
     host.drive_delay_ns = 5.0 + $urandom_range(30);
     if (first_test == "test_mode") begin
+      test_mode = 1'b1;
+      test_mode_run = 1;
+      ring_period_ns = core_period_ns;
+      host.drive_delay_ns = 2.0;
+    end
+    if ($test$plusargs("scan_en_check")) begin
+      scan_en_check = 1;
       test_mode = 1'b1;
       test_mode_run = 1;
       ring_period_ns = core_period_ns;
@@ -1515,6 +1526,38 @@ module tukuche_tb;
                     out_clock_checks[1]));
   endtask
 
+  // scan_en at its pad, at the RTL only. In test mode with the search off,
+  // scan_en at 1 opens the partition's clock gates through their test
+  // enables, so the hypothesis counter's gated stages count on every clock:
+  // eight clocks add 8 to bits 15:4 and 8 to bits 31:16 of HYP_COUNT, and
+  // bits 3:0 stay. The bench ties the pad to 0, so the check forces the
+  // chip's scan_en port. It is not a run of the design description: on the
+  // final netlist every clock with scan_en at 1 shifts the chip's scan
+  // chains, which the scan-shift step of the sign-off covers.
+  task automatic test_scan_en();
+    logic [31:0] idle;
+    logic [31:0] held;
+    logic [31:0] after;
+    chip_reset();
+    reg_read(REG_HYP_COUNT, idle);
+    repeat (16) @(posedge core_clk);
+    reg_read(REG_HYP_COUNT, held);
+    check(held == idle, $sformatf("scan_en check: HYP_COUNT moved from %08h to %08h with the search off",
+                                  idle, held));
+    @(negedge core_clk);
+    force dut.scan_en = 1'b1;
+    repeat (8) @(posedge core_clk);
+    @(negedge core_clk);
+    force dut.scan_en = 1'b0;
+    repeat (4) @(posedge core_clk);
+    reg_read(REG_HYP_COUNT, after);
+    $display("SCAN_EN CHECK: HYP_COUNT %08h idle, %08h after 8 clocks with scan_en at 1", held, after);
+    check(after == held + 32'h0008_0080,
+          $sformatf("scan_en check: HYP_COUNT %08h after 8 clocks with scan_en at 1, expected %08h", after,
+                    held + 32'h0008_0080));
+    release dut.scan_en;
+  endtask
+
   // ==========================================================================
   // Capture breaks
   // ==========================================================================
@@ -1742,6 +1785,12 @@ module tukuche_tb;
       lanes = 3;
     $display("RUN %s: ID %08h, LANES %0d BINS %0d, core %0.3f ns, adc %0.4f ns, ring %0.1f ns, seed %0d",
              test_name, value, lanes, bin_count, core_period_ns, adc_period_ns, ring_period_ns, seed);
+    if (scan_en_check) begin
+      step("scan_en check");
+      test_scan_en();
+      finish_run();
+      wait (1'b0);
+    end
     run_test();
     finish_run();
   end
