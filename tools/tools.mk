@@ -42,3 +42,7 @@ export SIMULATE
 # The chip bench's runs in the same simulator, its top tukuche_tb
 SIMULATE_BENCH = poppy sim --top tukuche_tb --seed 1 -nospecify -f
 export SIMULATE_BENCH
+
+# The scan_en check: the chip bench under its own top scan_en_tb
+SIMULATE_SCAN_EN = poppy sim --top scan_en_tb --seed 1 -nospecify -f
+export SIMULATE_SCAN_EN
