@@ -58,6 +58,7 @@ include tests/unit/lane_lockstep.mk
 include tests/unit/channelizer_lockstep.mk
 include tests/unit/search_lockstep.mk
 include tests/compare/compare.mk
+include tests/scan_en/scan_en.mk
 
 # ============================================================================
 # Levels
@@ -120,26 +121,6 @@ BENCH_SIM_JOBS ?= 6
 bench_sim:
 	@rm -rf $(BUILD)/bench_sim
 	@$(PYTHON) scripts/bench_sim.py --design design.json --out $(BUILD)/bench_sim --jobs $(BENCH_SIM_JOBS)
-
-# The scan_en check (Tukuche-PS Chip Testbench, section 8.3): the chip bench
-# with +scan_en_check, at the RTL only, once in the four-state simulator and
-# once in Verilator (the comparison's build of the chip bench, which adds a
-# trace of the partition's ports). No run of design.json passes the plusarg.
-# A run passes only with its SCAN_EN CHECK line, and the target fails unless
-# both pass.
-SCAN_EN_CHECK = +test=test_mode +scan_en_check
-
-.PHONY: scan_en_check
-scan_en_check: $(COMPARE)/new/obj/bench
-	@rm -rf $(BUILD)/scan_en_check
-	@status=0; \
-	 $(PYTHON) scripts/bench_sim.py --plusargs "$(SCAN_EN_CHECK)" --require "SCAN_EN CHECK:" \
-	   --out $(BUILD)/scan_en_check/simulator --jobs 1 || status=1; \
-	 $(PYTHON) scripts/bench_sim.py --binary $(abspath $(COMPARE)/new/obj/bench) --require "SCAN_EN CHECK:" \
-	   --plusargs "$(SCAN_EN_CHECK) +verilator+seed+1 +verilator+rand+reset+1 +trace=$(abspath $(BUILD))/scan_en_check/verilator/run00.trace" \
-	   --out $(BUILD)/scan_en_check/verilator --jobs 1 || status=1; \
-	 grep -h "SCAN_EN CHECK:" $(BUILD)/scan_en_check/*/run00.log; \
-	 test $$status -eq 0
 
 # ============================================================================
 # Content stamps

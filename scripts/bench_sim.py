@@ -13,9 +13,10 @@ a clean exit within the time limit.  Every run is tried; the script fails if
 any run did not pass.
 
 With --plusargs it runs the given plusargs in place of the description's
-runs, with --binary it runs a Verilator build of the bench in place of the
-simulator, and with --require a run passes only if its output holds a line
-with that text as well.
+runs, with --top-file it adds a top of its own above the bench (whose
+command --simulator names), with --binary it runs a Verilator build of the
+bench in place of the simulator, and with --require a run passes only if
+its output holds a line with that text as well.
 """
 
 import argparse
@@ -87,14 +88,17 @@ def main():
                         help="run these plusargs in place of the description's runs (repeatable)")
     parser.add_argument("--binary", help="a Verilator build of the bench, run in place of the simulator")
     parser.add_argument("--require", help="a run passes only with a line that holds this text")
+    parser.add_argument("--top-file", help="a source file with a top above the bench, read last")
+    parser.add_argument("--simulator", default="SIMULATE_BENCH",
+                        help="the environment variable that holds the simulator's command")
     args = parser.parse_args()
 
-    command = os.environ.get("SIMULATE_BENCH")
+    command = os.environ.get(args.simulator)
     if args.binary:
         if not Path(args.binary).is_file():
             sys.exit(f"bench_sim: no bench build {args.binary}")
     elif not command:
-        sys.exit("bench_sim: SIMULATE_BENCH is not set; make passes it from the tool layer")
+        sys.exit(f"bench_sim: {args.simulator} is not set; make passes it from the tool layer")
     design = json.loads((ROOT / args.design).read_text())
     bench = design["bench"]
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
@@ -102,6 +106,8 @@ def main():
     files += [ROOT / name for name in MODELS]
     files += [ROOT / name for name in design["files"] if Path(name).name != "adc_dual10.sv"]
     files += [ROOT / name for name in bench["files"]]
+    if args.top_file:
+        files.append(ROOT / args.top_file)
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         sys.exit(f"bench_sim: missing inputs: {', '.join(missing)}")

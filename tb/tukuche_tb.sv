@@ -107,8 +107,11 @@ module tukuche_tb;
   string  first_test;
 
   // +scan_en_check runs the scan_en check alone (test_scan_en below). No run
-  // of the design description passes it.
+  // of the design description passes it. The bench ties the chip's scan_en
+  // pad to 0; the check's own top (tests/scan_en) drives the port from
+  // scan_en_level.
   bit     scan_en_check = 0;
+  logic   scan_en_level = 1'b0;
 
   initial begin
     string names [$];
@@ -1530,9 +1533,10 @@ module tukuche_tb;
   // scan_en at 1 opens the partition's clock gates through their test
   // enables, so the hypothesis counter's gated stages count on every clock:
   // eight clocks add 8 to bits 15:4 and 8 to bits 31:16 of HYP_COUNT, and
-  // bits 3:0 stay. The bench ties the pad to 0, so the check forces the
-  // chip's scan_en port. It is not a run of the design description: on the
-  // final netlist every clock with scan_en at 1 shifts the chip's scan
+  // bits 3:0 stay. The bench ties the pad to 0 and raises scan_en_level,
+  // which only the check's own top drives onto the port: under this bench
+  // alone the check fails. It is not a run of the design description: on
+  // the final netlist every clock with scan_en at 1 shifts the chip's scan
   // chains, which the scan-shift step of the sign-off covers.
   task automatic test_scan_en();
     logic [31:0] idle;
@@ -1545,17 +1549,16 @@ module tukuche_tb;
     check(held == idle, $sformatf("scan_en check: HYP_COUNT moved from %08h to %08h with the search off",
                                   idle, held));
     @(negedge core_clk);
-    force dut.scan_en = 1'b1;
+    scan_en_level = 1'b1;
     repeat (8) @(posedge core_clk);
     @(negedge core_clk);
-    force dut.scan_en = 1'b0;
+    scan_en_level = 1'b0;
     repeat (4) @(posedge core_clk);
     reg_read(REG_HYP_COUNT, after);
     $display("SCAN_EN CHECK: HYP_COUNT %08h idle, %08h after 8 clocks with scan_en at 1", held, after);
     check(after == held + 32'h0008_0080,
           $sformatf("scan_en check: HYP_COUNT %08h after 8 clocks with scan_en at 1, expected %08h", after,
                     held + 32'h0008_0080));
-    release dut.scan_en;
   endtask
 
   // ==========================================================================
