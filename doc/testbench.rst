@@ -332,6 +332,15 @@ included, where the Interface Description, section 5.3, counts those with
 payload 0x01. No run of the released chip gives END 0x00, so none shows it.
 The patched chip counts only END 0x01, which the break runs check.
 
+The align test run alone at a capture start of 15 words fails in both
+simulators on one detection of channel 6 that the bench judges wrongly
+(section 8.5). No run of ``design.json`` uses that start, and the bench is
+not changed for it in release 2.0. The command that repeats it:
+
+.. code-block:: text
+
+   python3 scripts/bench_sim.py --plusargs "+test=align +start=15" --out build/align15 --jobs 1
+
 6. Comparison with release 1.1
 ==============================
 
@@ -612,6 +621,9 @@ Addition                    Run        What it checks
 ID revision 0x02            every run  the ID register reads 0x544B02 in its upper 24 bits (release 2.0)
 l_drift_votes               offsets    eight frames at 2,500 ppm drift and 20 dB from ``rst_n``, judged
                                        exactly at the run's start of 35 words against the model
+scan_en check               none       with ``+scan_en_check`` under its own top, at the RTL: eight clocks of
+                                       ``scan_en`` at 1 in test mode advance both gated stages of HYP_COUNT
+                                       by 8 (section 8.3, ``make scan_en_check``)
 ==========================  =========  ===================================================================
 
 The directed case l_drift_votes lies in ``tests/cases/directed`` and is
@@ -655,8 +667,9 @@ No.   Mutant                                                 Answer
 12    bit 1 of the agreement count inverted where the        caught by l_drift_votes in the offsets run
       early and late streams take it (symbols 0 to 7)
 18    ``u_dwell.before_last`` stuck at 1                     no input shows it (section 8.2)
-20    ``scan_en`` stuck at 0 at its pad                      shown at the RTL, but no check holds on the
-                                                             scan netlist too (section 8.3)
+20    ``scan_en`` stuck at 0 at its pad                      in the sign-off's set-aside class, counted as
+                                                             a survivor; caught at the RTL by the scan_en
+                                                             check (section 8.3)
 22    rotator rounding constant 2048 made 2050               equal outputs for every input (section 8.2)
 ====  =====================================================  ============================================
 
@@ -669,8 +682,13 @@ the offsets run with
    MISMATCH 2412059.158 ns: l_drift_votes channel 2: frame 0 decoded as PHR 08 PSDU 28 86 26 60 21 05 66 42 END, the model has PHR 08 PSDU 48 6f 43 f9 21 e5 cc d8 END
 
 The chip bench then catches 25 of 30, under the bar of 26. The control draw
-is met (17 of 20). The pending row of ``tb/pending`` keeps the shortfall as
-the bench's.
+is met (17 of 20). Of the five survivors, four change no output on any input
+(section 8.2), which the bar allows for. The fifth, mutant 20, belongs to a
+class that the sign-off's own rule sets aside and was counted as a survivor
+all the same (section 8.3). The pending row of ``tb/pending`` therefore
+gives the sign-off as its cause (its reason begins 'tool:'), names the
+scan_en check as the check that stands in, and cites section 8.2 for the
+four others.
 
 8.2 Survivors that no input shows
 ---------------------------------
@@ -717,19 +735,110 @@ the search keeps up with every sample (no run reports TASK_OVERFLOW). Release
 8.3 scan_en at its pad
 ----------------------
 
-At the RTL ``scan_en`` reaches only the test enables of the partition's
-clock gates. A check in the test_mode run that raises ``scan_en`` for eight
-clocks with the search unit off finds the hypothesis counter advanced by 8
-in bits 15:4 and in bits 31:16, since its gated stages then count on every
-clock. It caught mutant 20 and passed on the synthesized netlist, but on the
-final netlist the same eight clocks shift the chip's scan chains, and the
-run then failed on the irq and output port checks
-(``MISMATCH 86716.507 ns: irq: set while IRQ_MASK is 0``). Every run must
-pass on both netlists, and every clock with ``scan_en`` at 1 shifts the
-chip's flops there, so the check was not kept. The pad's connection is
-simulated on the final netlists instead by the scan-shift step of
-``make signoff`` (``scripts/scan_shift.py``), which shifts through all four
-chains from the ``scan_en`` and ``scan_in`` pads.
+Mutant 20 ties the pad pin of the scan enable's input pad to 0. Its line in
+the chip's ``mutants/mutants.csv`` of run release-2.0 reads::
+
+   20,all,survived,,rtl/tukuche.sv:158: scan_en stuck at 0 at pin pad of u_pad_n10_scan_en
+
+**Loads.** In the RTL the pad's output ``scan_en_pad`` has one load, the
+``scan_en`` input of ``u_search``. In the partition ``scan_en`` goes to the
+window bank, task queue, dispatcher, lanes, accumulator and peak detector
+and to the hypothesis counter in ``search`` itself, and in each of them
+only to the ``test_enable`` input of ``clock_gate``, which is the SCE pin
+of one ``sg13g2_slgcp_1``. The partition's synthesized netlist holds 91 of
+these cells. The chip's sign-off configuration holds the input at 0 in its
+``[[inserted]]`` entry, with the scan ports that the layout flow connects::
+
+   hold   = { scan_en = 0, test_mode = 0, "u_search/scan_in*" = 0 }
+   ports  = ["scan_in*", "scan_out*"]
+
+**What the sign-off's report shows.** The sign-off's description of its
+mutant check sets aside, as not proved, a survivor that shows only when a
+clock gate's test pin rises where ``[[inserted]]`` holds that input at 0,
+and says that on a large design this analysis may not finish, in which case
+the mutant stays a survivor. The chip's report of run release-2.0 gives
+mutant 20 among its survivors::
+
+   survivor 20 (all): rtl/tukuche.sv:158: scan_en stuck at 0 at pin pad of u_pad_n10_scan_en
+
+and sets no mutant aside: the verdicts of its 51 mutants are 42 caught,
+1 equivalent and 8 survived. The partition's report of the same run sets
+none aside either. Among its survivors is one test-pin mutant, which
+inverts a gate's SCE pin and so raises it in every mode rather than holding
+it low, and the partition's bar is met with it (26 of 30)::
+
+   survivor 12 (all): rtl/clock_gate.sv:12: g_lane[0].u_lane.g_slot[0].u_slot_gate.test_enable inverted at pin SCE of u_windows.g_channel[0].u_hold_gate.u_cell
+
+Mutant 20 is thus in the class that the sign-off's rule sets aside, and the
+chip's check counted it as a survivor. The pending row keeps it open with a
+reason that begins 'tool:', and the check below stands in.
+
+**The scan_en check.** With ``+scan_en_check`` the bench runs one check
+alone, in test mode. After a reset, with the search off, it reads HYP_COUNT
+twice 16 clocks apart and expects equal values. From a falling edge of
+``core_clk`` it then raises ``scan_en_level`` for eight rising edges, and
+reads HYP_COUNT again. The counter's middle stage (bits 15:4) and upper
+stage (bits 31:16) are clocked through two of the gates, so both must have
+advanced by 8, and bits 3:0 must not have moved: from 0 the register reads
+0x00080080. Other gates open as well during those clocks, and the run ends
+after the check.
+
+The chip bench ties the ``scan_en`` pad to 0 and, as the sign-off's design
+check requires, never reaches into the chip; a first form that forced the
+port from the chip bench failed that check (``bench/inside: 3 places where
+the bench reaches inside the design``). The check therefore has its own
+top, ``tests/scan_en/scan_en_tb.sv``, which holds the chip bench and, with
+the plusarg, forces the chip's ``scan_en`` port to ``scan_en_level``. Under
+the chip bench alone the check fails, and no run of ``design.json`` passes
+the plusarg: on the final netlist every clock with ``scan_en`` at 1 shifts
+the chip's scan chains, and a form of the check inside the test_mode run
+failed there on the irq and output port checks (``MISMATCH 86716.507 ns:
+irq: set while IRQ_MASK is 0``).
+
+``make scan_en_check`` (``tests/scan_en/scan_en.mk``) runs that top with
+``+test=test_mode +scan_en_check`` in the four-state simulator and in a
+Verilator build of the comparison's sources (section 6) with
+``scan_en_tb`` as the top, both at the RTL. A run passes only with BENCH
+PASS, no mismatch and its ``SCAN_EN CHECK`` line, and the target fails
+unless both runs pass. ``make signoff`` and ``make ci`` run it as a step of
+their own (scan-en-check). On the RTL of release 2.0 both runs print::
+
+   SCAN_EN CHECK: HYP_COUNT 00000000 idle, 00080080 after 8 clocks with scan_en at 1
+
+**Seen to fail.** The sign-off's own command for mutant 20
+(``mutants/runs/20.log.cmd``) cannot carry the check, since its bench is
+the chip bench alone, with no top that drives the port. The check's top was
+therefore built in Verilator on the sign-off's mutated design (run m20):
+the files of ``mutants/bench0/build.log.cmd`` of the chip's sign-off,
+``mutants/mutated.v`` with its mutant select among them, with
+``tests/scan_en/scan_en_tb.sv`` added and ``scan_en_tb`` as the top. It was
+run with the plusargs of ``20.log.cmd`` and ``+scan_en_check`` added::
+
+   +verilator+seed+1 +verilator+rand+reset+1 +test=break_states,break_extend,break_pause
+   +start=17 +watchdog_us=8000 +period_ns=8.333 +signoff_mutant=20 +scan_en_check
+
+It fails on the mutant::
+
+   SCAN_EN CHECK: HYP_COUNT 00000000 idle, 00000000 after 8 clocks with scan_en at 1
+   MISMATCH 10186.235 ns: scan_en check: HYP_COUNT 00000000 after 8 clocks with scan_en at 1, expected 00080080
+   BENCH FAIL
+
+The same build passes without ``+signoff_mutant`` (no mutant: HYP_COUNT
+00080080 after the eight clocks, BENCH PASS), and with the mutant but
+without ``+scan_en_check`` it passes the break runs, as in the sign-off.
+
+With the pad pin tied to 0 in a copy of ``rtl/tukuche.sv`` (the change of
+mutant 20), the four-state simulator's run under ``scan_en_tb`` fails with
+``MISMATCH 10632.930 ns: scan_en check: HYP_COUNT 00000000 after 8 clocks
+with scan_en at 1, expected 00080080``, and so does the chip bench alone
+with the plusarg, where nothing drives the port. Run without
+``+scan_en_check``, the bench passes the test_mode run, and the target's
+verdict then fails on the missing line (``failed, no line with 'SCAN_EN
+CHECK:'``). These three runs are run scan-en-1.
+
+On the final netlist the pad is checked by the scan-shift step of ``make
+signoff`` (``scripts/scan_shift.py``), which shifts through all four chains
+from the ``scan_en`` and ``scan_in`` pads.
 
 8.4 Starts of the chip's cases
 ------------------------------
@@ -748,5 +857,114 @@ detection that the model accepts::
 
    start 15 channel 6: detection bin 5 tag 452 peak 2852  ignored by the chip, not by the model
 
-No run uses start 15, and the cause, in the chip or in the bench's judgement
-of detections that arrive near a window's decision, was not traced.
+No run uses start 15. Section 8.5 traces the miss to the bench's
+judgement of detections; the chip and the model agree there.
+
+8.5 The ignored detection at a start of 15 words
+------------------------------------------------
+
+The figures of this section come from run align15, on the bench and RTL of
+commit 02ab3b6. The miss of section 8.4 is repeated in the four-state
+simulator, with ``SIMULATE_BENCH`` from ``tools/tools.mk``, by
+
+.. code-block:: text
+
+   python3 scripts/bench_sim.py --plusargs "+test=align +start=15" --out build/align15 --jobs 1
+
+and in Verilator, with the comparison's build of the chip bench, by
+
+.. code-block:: text
+
+   python3 scripts/bench_sim.py --binary $PWD/build/compare/new/obj/bench --out build/align15v --jobs 1 \
+     --plusargs "+test=align +start=15 +verilator+seed+1 +verilator+rand+reset+1 +trace=$PWD/build/align15v/run00.trace"
+
+Both fail at the end of e_align_dwell1 on the same line, at 1,275,044.623 ns
+in the four-state simulator and 1,275,159.158 ns in Verilator:
+
+.. code-block:: text
+
+   MISMATCH 1275044.623 ns: e_align_dwell1: the records received differ from the model at a capture start of 15 words
+     start 15 channel 6: detection bin 5 tag 452 peak 2852 ignored by the chip, not by the model
+
+At this start channel 6 raises two detections with bin 5, tag 452 and peak
+2852, one tag cycle apart (samples 452 and 964 of the model). They differ
+only in ``det_mean``, which no record carries. A copy of the testbench that
+printed the despreader's signals in the four-state simulator gave the
+following for the two, with the core clock counted from the start of the
+run at 8.333 ns.
+
+=================================  =================================  =================================
+Signal or outcome                  First detection                    Second detection
+=================================  =================================  =================================
+``det_valid`` with channel 6       clock 116,793 (973,236 ns)         clock 132,154 (1,101,239 ns)
+``det_bin``, ``det_tag``,          5, 452, 2852, 724                  5, 452, 2852, 729
+``det_peak``, ``det_mean``
+``hist_written_tag``               511                                511
+context 6                          SFD search, starting peak 2832     PHR/PSDU, starting peak 2854
+                                   (detection at tag 324)             (detection at tag 132)
+window job of channel 6            none (next starts at clock         none (next starts at clock
+                                   117,082, lag 2)                    132,408, lag 2)
+chip                               accepted, DETECT record            ignored, ``sts_det_ignored``
+                                   ``16 05 01 c4 0b 24`` at clock
+                                   116,795
+model, sample of arrival           accepted at 511                    ignored at 1,023
+Verilator trace of ``det_``        clock 116,808                      clock 132,168
+=================================  =================================  =================================
+
+Neither arrival meets a window in progress, the abandon band or the free band
+of section 3.4 (the model marks both with a fixed order). Between the two the
+detection at tag 132 (peak 2854, clock 122,553) restarts the context, the
+window at u = 261 finds the SFD at clock 126,736, and the PHR record 0x01
+leaves at clock 130,574, so the second detection meets a frame in its PSDU.
+DATA 0x69 and END 0x01 follow at clocks 134,418 and 134,419. The chip's
+records of channel 6 are therefore the model's, byte for byte: DETECT at tags
+252, 260, 324, 452 and 132, PHR 01, DATA 69, END 01 and DETECT at tag 65.
+Both outcomes are those of the Tukuche-PS Despreader Unit, section 3, and the
+Tukuche-PS Interface Description, section 7 (a higher peak in SFD search
+restarts the context, a detection during the PHR or PSDU is ignored). The
+chip and the model agree, and neither is at fault.
+
+The mismatch comes from the testbench's judgement, in ``channel_faults`` of
+``tb/tukuche_tb_pkg.sv``. The chip's DETECT records are paired with the
+detections raised in order, but a raised detection counts as accepted by the
+model when any of the model's DETECT records has its bin, tag and peak. The
+model's one record of tag 452 therefore marks both detections as accepted.
+The chip's next DETECT record after tag 132 is the one at tag 65, so the walk
+passes over the second detection, finds it accepted by the model and not by
+the chip, and reports it, since its order is not free. In every case file of
+``tests/cases/chip`` and ``tests/cases/directed``, at every start and sweep
+start, this is the only channel that raises two detections with equal bin,
+tag and peak of which the model accepts one. No other start is judged wrongly
+for this reason.
+
+Release 1.1's RTL (commit 3ccc222, with the ID revision set to 0x02 as in the
+comparison of section 6) fails the run in the four-state simulator with the
+same line at the same time, 1,275,044.623 ns. The despreader's files are the
+same in both releases, and the printed signals of channel 6 are identical
+line for line. The release 1.1 run was not repeated in Verilator.
+
+The fix belongs in the testbench alone. ``channel_faults`` should pair the
+model's DETECT records with the detections raised by the same walk in order
+that it uses for the chip's records, and take the model's acceptance of a
+detection from that pairing, both in the walk and in the check of the
+detections after the chip's last DETECT record. The RTL, the model and the
+chip's bench vectors stay as they are. The change alters the judgement only
+where one model record matches two raised detections, which happens only at
+this start. It changes two tests of release 1.1's lines, so it is an
+exception to the growth by addition of section 8, besides the ID constant. A
+copy of the testbench with this pairing was run in the four-state simulator
+with the results of the following table.
+
+==========================================  ==========================  ==========================
+Run (four-state simulator, seed 1)          Judgement as released       Records paired in order
+==========================================  ==========================  ==========================
+align at start 15, RTL of ``rtl/``          1 mismatch, BENCH FAIL      BENCH PASS
+align at start 15, release 1.1's RTL        1 mismatch, BENCH FAIL      BENCH PASS
+align at starts 0 to 39, RTL of ``rtl/``    not run                     fail at 27 and 37 only
+the twelve runs of ``design.json``          not run                     all BENCH PASS
+==========================================  ==========================  ==========================
+
+At 27 and 37 the model decodes other frames of e_align_dwell1 than its
+expected file has (section 3.1), and channel 5 decodes two frames where the
+model has one. The paired judgement was not tried against a faulty chip or in
+Verilator.
