@@ -312,7 +312,7 @@ ci-bench-sim:
 ci-compare:
 	$(call ci_step,compare,$(MAKE) --no-print-directory compare)
 
-ci-scan-en-check: ci-compare
+ci-scan-en-check:
 	$(call ci_step,scan-en-check,$(MAKE) --no-print-directory scan_en_check)
 
 ci-flow-search:
