@@ -61,16 +61,20 @@ of the project's layout checks that were run on its files. The MD5 sum of
 chip-r2's final GDS is 620584846e58e338326b714df5a2b7d6.
 
 Run release-2.0 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of commit 8e99e2f. It rebuilds both levels from the same sources
-and is expected to give chip-r2's layout again, which the MD5 sum of its
-final GDS shows. Figures that only sign-off gives are release-2.0's. The
-run passed 31 of its 32 steps. The partition's sign-off ended in
+checkout of commit cd5d64b. It rebuilds both levels from the same sources
+and gave chip-r2's layout again, which the MD5 sum of its final GDS shows.
+Figures that only sign-off gives are release-2.0's. The run passed 32 of
+its 33 steps. The partition's sign-off ended in
 ``SIGNOFF PASS`` with 29 checks passed. The chip's sign-off ended in
 ``SIGNOFF FAIL`` with 31 checks passed and the mutant check failed, so the
 chip level is not signed off. Its bench caught 25 of the 30 mutants of the
 default draw (83.3%, where the bar is 85%), and 17 of 20 in the control
-draw, which passed. The five survivors are discussed in the Tukuche-PS Chip Testbench,
-section 8. Every other step of the run passed.
+draw, which passed. The five survivors are discussed in the Tukuche-PS
+Chip Testbench, section 8: four change no output on any input, and the
+fifth, ``scan_en`` at its pad, is in a class that the sign-off sets aside
+by its own rule but counted, so its pending row gives the sign-off as the
+cause and the scan_en check stands in. Every other step of the run passed,
+the scan_en check among them.
 
 2. ADC merge
 ============
@@ -294,10 +298,15 @@ nets. The chip's DRC of run release-2.0 ran 591 of the kit's rules and
 the density checks with the ADC's cell empty, and found 0 markers. It
 does not count 953 markers inside the pad cells, where a bond pad meets
 its I/O cell (the Pad.fR rules). At the release bar sign-off leaves out the
-kit's extra rules for a design of over 10,000 cells. On release 1.0's
-layout a DRC run without the release bars (drc-t22) ran all 863 rules with
-density and found no marker, and release-2.0 does not run those rules. The
-merged layout needs a DRC of its own, since the ADC's shapes add to the
+kit's extra rules for a design of over 10,000 cells. On release 2.0's
+layout a DRC run without the release bars (drc-r2) ran all 863 rules with
+density, and every rule passed but metal1_pin_Offgrid. Its markers are the
+corners of one Metal1 pin shape of the kit's SRAM cell
+RM_IHPSG13_1P_BLDRV, 1 nm off the 5 nm grid: run alone (offgrid-1), the
+rule gives 1,024 in each 512x64 SRAM and 512 in each 512x32 SRAM, 4,096 in
+all, equal to the kit's own SRAM GDS and to release 1.1's layout, and none
+elsewhere. The item is waived as the kit's cell (run record of release
+2.0, section 5). The merged layout needs a DRC of its own, since the ADC's shapes add to the
 density windows over it, and an LVS of its own with the ADC's netlist in
 place of the black box.
 

@@ -809,8 +809,10 @@ their own (scan-en-check). On the RTL of release 2.0 both runs print::
 (``mutants/runs/20.log.cmd``) cannot carry the check, since its bench is
 the chip bench alone, with no top that drives the port. The check's top was
 therefore built in Verilator on the sign-off's mutated design (run m20):
-the files of ``mutants/bench0/build.log.cmd`` of the chip's sign-off,
-``mutants/mutated.v`` with its mutant select among them, with
+the files of ``mutants/bench0/build.log.cmd`` of the chip's sign-off in run
+release-2.0-try2, ``mutants/mutated.v`` with its mutant select among them
+(the same md5 sum, 2dd1a2c67a1d975240e00a0054d34683, as in run
+release-2.0, whose RTL is the same), with
 ``tests/scan_en/scan_en_tb.sv`` added and ``scan_en_tb`` as the top. It was
 run with the plusargs of ``20.log.cmd`` and ``+scan_en_check`` added::
 

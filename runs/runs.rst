@@ -501,7 +501,7 @@ cause and fix.
      - \-
      - \-
      - README
-   * - release-2.0
+   * - release-2.0-try2
      - both
      - 8e99e2f, clean checkout, empty build
      - make signoff --release: search SIGNOFF PASS (29); chip 31 checks pass, mutants fail (25 of 30); 31 of 32 steps; layout equal to chip-r2
@@ -512,3 +512,102 @@ cause and fix.
      - 0
      - 545,097
      - release-2.0
+   * - rebuild-1.0
+     - both
+     - 6ae8f18, clone, empty build
+     - make release-1.0 --release (8 threads): 26 of 26 steps, both SIGNOFF PASS
+     - +0.645
+     - 0.00
+     - +0.026
+     - \-
+     - 0
+     - \-
+     - rebuilds
+   * - offgrid-1
+     - tukuche
+     - release-2.0's and release 1.1's chip GDS, the kit's SRAM GDS
+     - the kit's metal1_pin_Offgrid rule alone, no marker limit: 4,096 markers on each chip, all in the kit's SRAM cell RM_IHPSG13_1P_BLDRV, equal to the kit's GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4,096
+     - \-
+     - release-2.0
+   * - align15
+     - tukuche
+     - 02ab3b6 bench and RTL; release 1.1's RTL
+     - align alone at start 15 in both simulators: one detection of channel 6 judged wrongly by the bench; release 1.1's RTL the same
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - testbench document, section 8.5
+   * - scan-en-1
+     - tukuche
+     - cd5d64b
+     - scan_en check: passes under its own top; fails with the pad tied low, under the chip bench alone, and on the missing line without the plusarg
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - testbench document, section 8.3
+   * - m20
+     - tukuche
+     - cd5d64b bench on the sign-off's mutated design
+     - scan_en_tb built on mutants/mutated.v: mutant 20 with +scan_en_check fails (MISMATCH at 10186.235 ns), no mutant passes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - testbench document, section 8.3
+   * - release-2.0-try3
+     - both
+     - 02ab3b6, clean checkout, empty build
+     - make signoff --release stopped in the partition's sign-off: the design check refuses the bench's force into the chip (seen in CI of the same commit)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-2.0
+   * - ci-cd5d64b
+     - both
+     - cd5d64b, clean clone, empty HOME
+     - .ci/run: 10 of 12 steps; compare fails on the committed traces' bench digest, scan-en-check not run (waited for compare)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-2.0
+   * - release-2.0
+     - both
+     - cd5d64b, clean checkout, empty build
+     - make signoff --release: search SIGNOFF PASS (29); chip 31 checks pass, mutants fail (25 of 30, 'tool:' row); scan-en-check passes; 32 of 33 steps; layout equal to chip-r2
+     - +0.840
+     - 0.00
+     - +0.026
+     - \-
+     - 0
+     - 545,097
+     - release-2.0
+   * - ci-bfc96ae
+     - both
+     - bfc96ae, clean clone, empty HOME
+     - .ci/run: 12 of 12 steps in 56 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - README

@@ -29,56 +29,65 @@ with generated names in grey.
 
 ## Status
 
-**Release 2.0 is commit 8e99e2f and is not signed off at the chip level.**
-From a clean checkout of that commit with an empty build folder,
-`make signoff SIGNOFF_FLAGS=--release` (run release-2.0,
-`runs/release-2.0.rst`) rebuilt both levels from the sources in 145
-minutes and passed 31 of its 32 steps. `search` gave `SIGNOFF PASS` with
-the release bars (29 checks), and `tukuche` passed 31 checks and failed
-one, the mutant check (`SIGNOFF FAIL tukuche (not signed off): 31 passed;
-failed: mutants`). Every other step passed, and the hand-off folder was
-rebuilt from the release layout (21 files, commit 8e99e2f in its
-manifest). The figures in this README come from that run unless they name
-another, and the documents were updated in later commits.
+**Release 2.0 is commit cd5d64b, and its chip is not `SIGNOFF PASS` at
+`--release`.** From a clean checkout of that commit with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--release` (run release-2.0,
+`runs/release-2.0.rst`) rebuilt both levels from the sources and passed
+32 of its 33 steps. `search` gave `SIGNOFF PASS` with the release bars
+(29 checks). `tukuche` passed 31 checks and failed one, the mutant check
+(`SIGNOFF FAIL tukuche (not signed off): 31 passed; failed: mutants`).
+Every other step passed, the scan_en check among them, and the hand-off
+folder was rebuilt from the release layout (21 files, commit cd5d64b in
+its manifest). The layout is identical to that of the earlier runs chip-r2
+and release-2.0-try2 (same md5 sums). The figures in this README come from
+run release-2.0 unless they name another run.
 
-The chip's one open item is the mutant bar. The chip bench catches 25 of
-the 30 mutants of the sign-off's default draw, one under the bar of 26, and
-17 of 20 control mutants (bar 14). Three additions were made to the bench
-for the six survivors of release 1.1's bench: a directed case of eight
-frames at 2,500 ppm drift (`l_drift_votes`, in the offsets run), which
-catches the despreader's agreement-bit mutant; a test-mode check of
-`scan_en`, which caught its mutant at the RTL but failed on the final
-netlist, where `scan_en` shifts the chip's chains, and was not kept; and a
-sweep of all 40 capture starts of the exact playbacks, which caught
-nothing. Of the five survivors, the rotator's rounding constant gives the
-same output on every input but stays undecided for the sign-off's prover,
-three (the sum-lane register without reset, the register reset bypass's
-test_mode select and the dwell's before_last flag) change no output on any
-input, and `scan_en` at its pad is simulated only on the netlist by the
-scan-shift step (`doc/testbench.rst`, section 8). `tb/pending` holds the
-row, and at `--release` nothing may be open, so `tukuche` ends in
-`SIGNOFF FAIL` on that check alone.
+Why the chip is not signed off: its bench catches 25 of the 30 mutants of
+the sign-off's default draw, under the bar of 26 (control 17 of 20, bar
+14). Four of the five survivors change no output on any input (the
+rotator's rounding constant, the sum-lane register without reset, the
+register reset bypass's test_mode select and the dwell's before_last flag;
+Tukuche-PS Chip Testbench, section 8.2), which the bar allows for. The
+fifth, `scan_en` stuck at 0 at its pad, reaches only the test pins of the
+partition's 91 clock gates, which the chip's `[[inserted]]` entry holds at
+0. The sign-off's rule sets such a mutant aside, but its report counts it
+as a survivor and sets none aside. The row in `tb/pending` therefore gives
+the sign-off as the cause (its reason begins 'tool:'), and with any row
+open `--release` fails the check.
+
+What stands in: `make scan_en_check` runs the chip bench with
+`+scan_en_check` under its own top (`tests/scan_en/scan_en_tb.sv`, which
+drives the `scan_en` port; the sign-off's design check refuses a bench
+that reaches into the chip) at the RTL, in Verilator and in the
+four-state simulator. In test mode with the search off, eight clocks of
+`scan_en` at 1 must add 8 to both gated stages of HYP_COUNT. It passes on
+the RTL (step scan-en-check of run release-2.0) and fails on mutant 20:
+built on the sign-off's mutated design and run with the plusargs of the
+sign-off's own command for that mutant and `+scan_en_check` (run m20), it
+reports `HYP_COUNT 00000000 after 8 clocks with scan_en at 1, expected
+00080080` (`doc/testbench.rst`, section 8.3). `make signoff` and `make ci`
+run it. On the final netlist the scan-shift step checks the pad.
 
 Release 2.0 cuts the standard-cell area of both levels at synthesis by
 10.56% against release 1.1's RTL synthesized with the same settings
 (1,069,938 um2 against 1,196,275 um2, every flop at its scan twin's area;
-`make synth_area`, run release-2.0) and the die by 8.7% (2,630 um square
+step synth-area of run release-2.0) and the die by 8.7% (2,630 um square
 against 2,752 um). The lanes, the channelizer, the accumulator, task queue
 and peak detector are new, and the chip level's other units are release
 1.1's. The ring margins were derived side by side from the kit's rules
 (Tukuche-PS Specification, section 6.1). The partition's det\_ and sts\_
 ports and the channelizer's sample stream equal release 1.1's on every
-clock of the chip bench (`make compare`, 12 of 12 runs, 3,213,158
-clocks). The ID register reads 0x544B0238 (revision 0x02) in release 2.0
-and 0x544B0138 in releases 1.0 and 1.1, so production test and software
-can tell them apart.
+clock of the chip bench (step compare of run release-2.0, 12 of 12 runs,
+3,213,158 clocks). The ID register reads 0x544B0238 (revision 0x02) in
+release 2.0 and 0x544B0138 in releases 1.0 and 1.1, so production test
+and software can tell them apart.
 
 **Release 1.1 is commit 665b5fa** (`runs/release-1.1.rst`) and **release
-1.0 is commit 6ae8f18** (`runs/release-1.0.rst`). `make release-1.1`
-rebuilt release 1.1 from a clone at its commit in this session (run
-rebuild-1.1, `runs/rebuilds.rst`): 28 of 28 steps, both levels
-`SIGNOFF PASS` with `--release`. `make release-1.0` was not run in this
-session.
+1.0 is commit 6ae8f18** (`runs/release-1.0.rst`). Both were rebuilt from
+clones at their commits with `--release` (`runs/rebuilds.rst`):
+`make release-1.1` in run rebuild-1.1 (28 of 28 steps, both levels
+`SIGNOFF PASS`) and `make release-1.0` in run rebuild-1.0 (26 of 26 steps,
+both levels `SIGNOFF PASS`).
 
 ## Targets and results
 
@@ -106,37 +115,54 @@ figure comes from run release-2.0 unless its row names another run.
 | Bench | every run passes, both simulators | 12 of 12 runs at each level in Verilator and in the four-state simulator (bench-sim, 12 of 12) | 12 of 12 | sign-off bench, bench-sim |
 | Clock for clock with release 1.1 | zero differences at the partition's ports and the sample stream | 12 of 12 runs equal over 3,213,158 clocks; lockstep benches 0 mismatches | | compare, lockstep |
 | Coverage | 90% of lines and branches | chip 99.1% / 98.7%, partition 98.8% / 97.8% | chip 99.2 / 98.8%, partition 98.8 / 97.7% | sign-off coverage |
-| Mutants | 26 of 30; 14 of 20 control | partition 26 of 30, 17 of 20; chip 25 of 30 (open, tb/pending), 17 of 20 | chip 27 of 30, partition 26 of 30 | sign-off mutants |
+| Mutants | 26 of 30; 14 of 20 control | partition 26 of 30, 17 of 20; chip 25 of 30 (open, 'tool:' row in tb/pending), 17 of 20 | chip 27 of 30, partition 26 of 30 | sign-off mutants |
+| scan_en at its pad (stands in for mutant 20) | the check passes on the RTL and fails on the mutant | passes in Verilator and the four-state simulator; fails on mutant 20 (run m20) | | scan-en-check |
 | DRC, LVS | no marker | pass at both levels (release: main rules and density, 591 rules at the chip); LVS pass | pass | sign-off drc, lvs |
-| Kit's extra DRC rules | no marker | 863 rules and density: one rule fails, metal1_pin_Offgrid, 2,048 markers inside the kit's 512x64 SRAM cell | 3 of 3 items (drc-eco1) | drc-r2 |
+| Kit's extra DRC rules | no marker | 863 rules and density: one rule fails, metal1_pin_Offgrid; alone, 4,096 markers, all on the kit SRAMs' BLDRV cell, waived as the kit's | 3 of 3 items (drc-eco1); the rule alone gives the same 4,096 markers (offgrid-1) | drc-r2, offgrid-1 |
 | ADC keep-out, supply EM and nets, TM2.bR | 0 faults | 0 faults in each step | 0 faults | keepout, adc-supply-*, tm2 |
 | Pad list and hand-off | 64 pads in order; GDS, LEF, Liberty, netlists, SPEF, SDC | 64 pads, 0 disagreements; 21 files from the release layout, 0 faults | 21 files | pad-list, handoff |
 | Unit benches, break region | every case | 45 of 45 unit cases; region of 8 tags holds | 97 of 97 | unit, breaks |
 
 ## Open and not judged
 
-- The chip's mutant bar: 25 of 30 against 26 (section Status). The row in
-  `tb/pending` gives the survivors and their arguments, and
-  `doc/testbench.rst`, section 8, the three bench additions. At `--release`
-  the row makes `tukuche` fail, so release 2.0 is not signed off at the
-  chip level.
-- The kit's extra DRC rules (run drc-r2 on the release GDS, 863 rules and
-  density): every rule passes but metal1_pin_Offgrid, whose 2,048 markers
-  (the report's limit) are Metal1 pin shapes of the kit's cell
-  RM_IHPSG13_1P_BLDRV inside the two 512x64 accumulator SRAMs, 1 nm off the
-  5 nm grid. The kit's own GDS of that SRAM holds 795 such shapes. No layout
-  change of the project removes them (`runs/release-2.0.rst`, section 4).
+- The chip's mutant bar: 25 of 30 against 26, with a 'tool:' row in
+  `tb/pending` for the set-aside mutant 20 and `make scan_en_check`
+  standing in (section Status; `doc/testbench.rst`, section 8). At
+  `--release` the row makes `tukuche` fail, so release 2.0 is not signed
+  off at the chip level.
+- The kit's extra DRC rules, run outside the release (run drc-r2, 863
+  rules and density on the release GDS): every rule passes but
+  metal1_pin_Offgrid. Run alone without a marker limit (run offgrid-1),
+  the rule gives 4,096 markers on release 2.0's GDS and the same 4,096 on
+  release 1.1's, every one a corner of the VDD! Metal1 pin of the kit's
+  cell RM_IHPSG13_1P_BLDRV (1 nm off the 5 nm grid): 1,024 in each 512x64
+  SRAM and 512 in each 512x32 SRAM, equal to the kit's own SRAM GDS, none
+  elsewhere. drc-r2 saw the 2,048 of the two 512x64 SRAMs and left the
+  512x32 SRAMs in black boxes. The item is waived as the kit's cell
+  (`runs/release-2.0.rst`, section 5).
 - The chip bench's twelve runs take 62 s of processor time (run v1), over
   the 40 s that the plan asks and the sign-off advises. Release 2.0's RTL
   needs about 1.5 times release 1.1's simulation time in Verilator (59 s
   under the unchanged bench, 39.5 s for release 1.1), and the directed case
   adds about 4 s (`doc/testbench.rst`, section 8).
-- Release 1.0's rebuild (`make release-1.0`) was not run in this session.
-- The align test fails when run alone at a capture start of 15 words: the
-  chip ignores one detection of channel 6 that the model accepts. No run
-  uses that start, and the cause (chip or the bench's judgement of
-  detections near a window's decision) was not traced
-  (`doc/testbench.rst`, section 8.4).
+- The align test fails when run alone at a capture start of 15 words (run
+  align15). The chip and the model agree; the bench pairs one model record
+  with two equal detections of channel 6 and reports the second as ignored
+  by the chip. The fix would be in the bench's `channel_faults`
+  (`tb/tukuche_tb_pkg.sv`), a change to release 1.1's lines that release
+  2.0 does not make (`doc/testbench.rst`, sections 5 and 8.5). Release
+  1.1's RTL fails the same way.
+- The chip's worst hold path (+0.026 ns, run release-2.0) races two wires
+  of about 1.5 mm: the output port's stage flops, divider and launch clock
+  mux are placed about 900 um west of the `out_` data flops at the east
+  pads, where the Tukuche-PS Specification, section 7.1, puts the divider
+  beside them. The slack is under the 0.05 ns that the hold repair works
+  to (`runs/release-2.0.rst`, section 4).
+- In shift mode the partition's timing view puts `scan_out[1]` 0.080 ns
+  earlier than flat timing does (chip +1.140 ns, flat +1.055 ns); the
+  cause was not traced. The chip's IR drop rose beside the partition
+  against release 1.1 (VDD 0.768% against 0.454%), untraced beyond its
+  worst point (Tukuche-PS Specification, section 7.2).
 - The chip level's own units were cut too (130 clock gates, 38,600 um2 less)
   and taken back, since the chip's scripted tree then gave 1.634 ns of skew
   (`runs/area-recovery.rst`, section 3.4).
@@ -167,11 +193,14 @@ figure comes from run release-2.0 unless its row names another run.
 The test command is `make ci` (CI calls it through `.ci/run`). It runs
 `signoff run --only lock,design,bench,coverage,mutants` on the partition
 and on the chip, the chip bench in the four-state simulator, the
-clock-for-clock comparison against release 1.1's committed trace, both
-flows through global placement, `signoff --early` on both levels, the
-floorplan check and the equivalence check of the partition. A run of
-`.ci/run` on a clean clone of commit 8e99e2f with an empty HOME passed all
-11 steps in 50 minutes (run ci-8e99e2f).
+clock-for-clock comparison against release 1.1's committed trace, the
+scan_en check, both flows through global placement, `signoff --early` on
+both levels, the floorplan check and the equivalence check of the
+partition. A run of `.ci/run` on a clean clone of commit bfc96ae with an
+empty HOME passed all 12 steps in 56 minutes (run ci-bfc96ae). On the
+release commit cd5d64b the comparison step had failed in CI (run
+ci-cd5d64b) on the committed traces' bench digest, which commit 0f6af31
+renewed with the traces unchanged (`runs/release-2.0.rst`, section 1).
 
     make ci                      # CI
     make signoff                 # both levels to GDS, sign-off whole, the project's checks
@@ -181,6 +210,7 @@ floorplan check and the equivalence check of the partition. A run of
     make compare-release         # the same against a fresh run of release 1.1's RTL (needs git)
     make lane-lockstep search-lockstep channelizer-lockstep   # units beside release 1.1's (needs git)
     make bench_sim               # the chip bench in the four-state simulator
+    make scan_en_check           # the scan_en check at the RTL, in both simulators
     make unit                    # the unit testbenches
     make trial_synth TRIAL_TOP=lane   # one module synthesized alone
     make handoff                 # the hand-off folder build/handoff
@@ -193,7 +223,7 @@ floorplan check and the equivalence check of the partition. A run of
 changed, runs `signoff` whole on the partition and then on the chip, and
 runs the project's own steps: the synthesis area against release 1.1's, the
 chip bench in the four-state simulator, the comparison with a fresh run of
-release 1.1's RTL and the lockstep benches, the ADC keep-out on the DEF and
+release 1.1's RTL and the lockstep benches, the scan_en check, the ADC keep-out on the DEF and
 the filled GDS, the ADC supply's current density at 12 mA and its separate
 nets, TM2.bR, the IR split of both levels, placed utilization, insertion
 delay and skew across both levels, flat timing and the port and ADC timing
