@@ -3,9 +3,9 @@
    rebuilds.rst : earlier releases rebuilt from their commits
    ----------------------------------------------------------------------------
 
-===========================================
+============================================
 Run record: rebuilds of releases 1.0 and 1.1
-===========================================
+============================================
 
 1. Method
 =========
