@@ -94,8 +94,10 @@ module output_port (
   // Output flops, out_launch_clk
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge launch_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Cleared by chip reset alone: an OUTPUT reset clears the stage, which these
+  // flops take at their next launch edge, so the pads change only there.
+  always_ff @(posedge launch_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       out_valid <= 1'b0;
       out_data  <= 8'h00;
       out_last  <= 1'b0;
