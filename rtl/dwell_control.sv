@@ -30,8 +30,11 @@ module dwell_control (
     logic       next_active;
     logic [7:0] next_mask;
 
-    // boundary on the first sample of a new symbol
-    assign boundary = smp_valid && (smp_tag[5:0] == 6'd0) && (!seen || (smp_tag[8:6] != symbol_tag));
+    // boundary on the first sample of a new symbol; after reset, only on
+    // channel 0, which starts a tag's sample group, so that the first dwell
+    // never starts on a group that lost samples to the reset
+    assign boundary = smp_valid && (smp_tag[5:0] == 6'd0) &&
+                      (seen ? (smp_tag[8:6] != symbol_tag) : (smp_channel == 3'd0));
     assign restart = boundary && (!active || at_last);
 
     // position in the dwell, from the registers alone
