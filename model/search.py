@@ -110,6 +110,12 @@ def dwell_mean(total, bins):
     return (total * 73) >> 15
 
 
+def first_dwell(first):
+    """Start of the first dwell after a reset, from the first sample index of
+    each channel after it."""
+    return -(-int(first[0]) // SYMBOL_SAMPLES) * SYMBOL_SAMPLES
+
+
 class Search:
     def __init__(self, lanes=3, dwell=4, shift=2, floor=0, ratio=0x40,
                  channel_mask=0xFF):
@@ -124,15 +130,20 @@ class Search:
     def run(self, chan_i, chan_q, first=0):
         """Detections in the order the partition raises them, and the number
         of hypotheses evaluated. Column n is sample index n (tag n mod 512).
-        The partition leaves reset just before sample first, enabled, so its
-        windows hold zeros before that sample and the first dwell starts at
-        the first symbol boundary at or after it."""
+        The partition leaves reset, enabled, just before sample first of each
+        channel: an index, or one per channel where the reset ends inside a
+        tag's sample group. Its windows hold zeros before that sample. The
+        first dwell starts at the first symbol boundary whose channel 0
+        sample arrives after the reset, because channel 0 opens every group
+        and a later channel of a boundary tag is never taken as a boundary."""
         chan_i = np.array(chan_i, dtype=np.int64)
         chan_q = np.array(chan_q, dtype=np.int64)
-        chan_i[:, :first] = 0
-        chan_q[:, :first] = 0
+        first = [int(f) for f in np.broadcast_to(np.asarray(first, dtype=np.int64), (8,))]
+        for c in range(8):
+            chan_i[c, :first[c]] = 0
+            chan_q[c, :first[c]] = 0
         n_samples = chan_i.shape[1]
-        origin = -(-first // SYMBOL_SAMPLES) * SYMBOL_SAMPLES
+        origin = first_dwell(first)
         span = SYMBOL_SAMPLES * self.dwell
         dwells = max(0, n_samples - origin) // span
         events = []

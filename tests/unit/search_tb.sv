@@ -9,6 +9,10 @@ module search_tb;
     localparam int BINS = (LANES == 2) ? 7 : 8;
     localparam int MAX_SAMPLES = 32768;
     localparam int MAX_DETECTIONS = 256;
+    localparam int CONFIG_WORDS = 64;
+    localparam int RESET_WORDS = 21;
+    localparam int MAX_RESETS = (CONFIG_WORDS - RESET_WORDS) / 3;
+    localparam int METRIC_MAX = 10560;
 
     logic        clk;
     logic        rst_n;
@@ -64,7 +68,7 @@ module search_tb;
     );
 
     // stimulus and expectations
-    logic [31:0] config_word [19];
+    logic [31:0] config_word [CONFIG_WORDS];
     logic [15:0] samples [MAX_SAMPLES];
     logic [47:0] expected [MAX_DETECTIONS];
 
@@ -77,6 +81,11 @@ module search_tb;
     int    expected_hyp;
     int    expected_overflows;
     int    reset_tag;
+    int    spacing;
+    int    reset_count;
+    int    reset_next;
+    int    reset_left;
+    int    field_max;
     logic  full;
     int    seen;
     int    errors;
@@ -122,6 +131,17 @@ module search_tb;
                 overflows = overflows + 1;
             end
             if (det_valid) begin
+                // a field holds at most D metrics, and the mean never exceeds the largest field
+                if (int'(det_peak) > field_max) begin
+                    $display("ERROR detection %0d: channel %0d peak %0d above %0d (%0d metrics of at most %0d)",
+                             seen, det_channel, det_peak, field_max, field_max / METRIC_MAX, METRIC_MAX);
+                    errors = errors + 1;
+                end
+                if (det_mean > det_peak) begin
+                    $display("ERROR detection %0d: channel %0d mean %0d above peak %0d",
+                             seen, det_channel, det_mean, det_peak);
+                    errors = errors + 1;
+                end
                 if (seen >= expected_count) begin
                     $display("ERROR extra detection channel %0d tag %0d bin %0d peak %0d mean %0d",
                              det_channel, det_tag, det_bin, det_peak, det_mean);
@@ -147,8 +167,10 @@ module search_tb;
 
     // sample stream: a frame every frame_clocks, four of five carry eight samples
     initial begin
-        int frame;
-        int index;
+        int   frame;
+        int   index;
+        int   word;
+        logic carries;
 
         if (!$value$plusargs("case=%s", case_name)) begin
             case_name = "frames";
@@ -159,7 +181,7 @@ module search_tb;
         if (!$value$plusargs("folder=%s", folder)) begin
             folder = "tests/cases/search/";
         end
-        for (int w = 0; w < 19; w++) begin
+        for (int w = 0; w < CONFIG_WORDS; w++) begin
             config_word[w] = 32'd0;
         end
         check_file({folder, case_name, ".cfg"});
@@ -197,6 +219,16 @@ module search_tb;
             expected_overflows = int'(config_word[12 + 2 * (LANES - 2)]);
             expected_hyp = int'(config_word[13 + 2 * (LANES - 2)]);
         end
+
+        // one tag per frame with its channels spacing clocks apart, and
+        // resets that start at a given sample and last a given number of clocks
+        spacing = int'(config_word[19]);
+        reset_count = int'(config_word[20]);
+        if (reset_count > MAX_RESETS || (spacing != 0 && spacing * 7 >= frame_clocks)) begin
+            $display("BENCH FAIL case %s has %0d resets and samples %0d clocks apart", case_name, reset_count, spacing);
+            $finish;
+        end
+        field_max = (int'(config_word[0][1:0]) + 1) * METRIC_MAX;
         $display("case %s, %0d lanes, %0d bins, %0d tags, frame every %0d clocks, %0d detections expected",
                  case_name, LANES, BINS, tags, frame_clocks, expected_count);
 
@@ -224,6 +256,8 @@ module search_tb;
 
         index = 0;
         frame = 0;
+        reset_next = 0;
+        reset_left = 0;
         while (index < tags * 8) begin
             for (int t = 0; t < frame_clocks; t++) begin
                 // reset in mid-traffic for 16 clocks, junk samples meanwhile,
@@ -240,9 +274,26 @@ module search_tb;
                     end
                     rst_n = 1'b1;
                 end
-                if ((full || frame % 5 != 4) && t < 8) begin
+                if (spacing != 0) begin
+                    carries = (t % spacing == 0) && (t / spacing < 8);
+                end else begin
+                    carries = (full || frame % 5 != 4) && t < 8;
+                end
+                carries = carries && index < tags * 8;
+
+                // rst_n falls in the clock of a given sample, which it discards,
+                // and the real samples go on while it is low
+                word = RESET_WORDS + 3 * reset_next;
+                if (carries && reset_next < reset_count && index / 8 == int'(config_word[word])
+                    && index % 8 == int'(config_word[word + 1])) begin
+                    rst_n = 1'b0;
+                    reset_left = int'(config_word[word + 2]);
+                    reset_next = reset_next + 1;
+                end
+
+                if (carries) begin
                     smp_valid = 1'b1;
-                    smp_channel = 3'(t);
+                    smp_channel = 3'(index % 8);
                     smp_tag = 9'(index / 8);
                     smp_i = samples[index][15:8];
                     smp_q = samples[index][7:0];
@@ -251,10 +302,20 @@ module search_tb;
                     smp_valid = 1'b0;
                 end
                 @(negedge clk);
+                if (reset_left > 0) begin
+                    reset_left = reset_left - 1;
+                    if (reset_left == 0) begin
+                        rst_n = 1'b1;
+                    end
+                end
             end
             frame = frame + 1;
         end
         smp_valid = 1'b0;
+        if (reset_next != reset_count || !rst_n) begin
+            $display("ERROR %0d of %0d resets applied", reset_next, reset_count);
+            errors = errors + 1;
+        end
         repeat (200) @(negedge clk);
         done = 1'b1;
 

@@ -88,6 +88,11 @@ $(foreach lanes,3 4,$(foreach case,$(UNIT_SEARCH_CASES),\
 $(foreach lanes,3 4,$(foreach case,$(filter-out overload,$(UNIT_SEARCH_CASES)),\
   $(eval $(call unit_case,search$(lanes)_$(case)_frame23,search$(lanes),+case=$(case) +frame=23 +verilator+seed+1))))
 
+# Resets released inside a boundary tag's sample group, from random flop and
+# SRAM values, so that an accumulator word read before its first write shows
+$(foreach lanes,3 4,$(eval $(call unit_case,search$(lanes)_reset_group,search$(lanes),\
+  +case=reset_group +verilator+rand+reset+2 +verilator+seed+1)))
+
 # Equal peak values across two phases, across the two accumulator words of
 # one phase, and both, from tests/compare/tie_cases.py
 UNIT_TIE_CASES = ties_phase ties_word ties_both
