@@ -120,6 +120,7 @@ module search_lockstep_tb;
     longint resets;
     longint changes;
     longint writes;
+    longint withheld;
 
     task automatic mismatch(input string what, input logic [63:0] got, input logic [63:0] expected);
         errors = errors + 1;
@@ -208,6 +209,13 @@ module search_lockstep_tb;
     int     case_tag;
     int     storm;
     int     reset_wait;
+
+    // After a reset the partition starts its first dwell only on channel 0
+    // of a tag with tag mod 64 = 0, release 1.1 on any channel (Tukuche-PS
+    // Search Partition, section 4.1), and the unit case reset_group checks
+    // that rule. Until channel 0 has sent such a tag, the other channels'
+    // samples of such tags are withheld, so both partitions start alike.
+    logic   armed;
 
     function automatic logic [7:0] clip(input int value);
         if (value > 127) begin
@@ -363,6 +371,7 @@ module search_lockstep_tb;
         resets = resets + 1;
         length = ($urandom_range(0, 3) == 0) ? $urandom_range(1, 3) : $urandom_range(4, 24);
         rst_n = 1'b0;
+        armed = 1'b1;
         repeat (length) begin
             @(negedge clk);
             smp_valid = ($urandom_range(0, 1) == 0);
@@ -374,13 +383,28 @@ module search_lockstep_tb;
         rst_n = 1'b1;
     endtask
 
+    // one sample of channel c at the current tag, unless withheld
+    task automatic send(input int c);
+        if (armed && tag % 64 == 0 && c != 0) begin
+            withheld = withheld + 1;
+            return;
+        end
+        if (tag % 64 == 0) begin
+            armed = 1'b0;
+        end
+        smp_valid = 1'b1;
+        smp_channel = 3'(c);
+        smp_tag = 9'(tag);
+        remember(c, 6'(tag));
+        next_sample(c, smp_i, smp_q);
+    endtask
+
     // one clock of traffic, applied after the falling edge
     task automatic drive_clock();
         int position;
         smp_valid = 1'b0;
         if (kind == SCATTER) begin
             if ($urandom_range(0, 2) != 0) begin
-                smp_valid = 1'b1;
                 // bursts on one channel make holds and overflows
                 smp_channel = ($urandom_range(0, 3) == 0) ? smp_channel : 3'($urandom);
                 if ($urandom_range(0, 4) == 0) begin
@@ -391,9 +415,7 @@ module search_lockstep_tb;
                 while (fresh_phase(int'(smp_channel), 6'(tag)) == 0) begin
                     tag = (tag + 1) % 512;
                 end
-                remember(int'(smp_channel), 6'(tag));
-                smp_tag = 9'(tag);
-                next_sample(int'(smp_channel), smp_i, smp_q);
+                send(int'(smp_channel));
             end
             return;
         end
@@ -405,11 +427,7 @@ module search_lockstep_tb;
                     tag = (tag + 1) % 512;
                 end
             end
-            smp_valid = 1'b1;
-            smp_channel = 3'(position);
-            smp_tag = 9'(tag);
-            remember(position, 6'(tag));
-            next_sample(position, smp_i, smp_q);
+            send(position);
             if (position == 7) begin
                 tag = (tag + 1) % 512;
                 case_tag = (case_tag + 1) % case_tags[case_index];
@@ -464,6 +482,7 @@ module search_lockstep_tb;
         resets = 0;
         changes = 0;
         writes = 0;
+        withheld = 0;
         storm = 0;
         frame = 0;
         tag = $urandom_range(0, 511);
@@ -477,6 +496,7 @@ module search_lockstep_tb;
         $display("lockstep of the search partition against release 1.1, %0d lanes, %0d clocks", LANES, target);
 
         rst_n = 1'b0;
+        armed = 1'b1;
         smp_valid = 1'b0;
         smp_tag = 9'd0;
         smp_i = 8'd0;
@@ -516,6 +536,7 @@ module search_lockstep_tb;
         $display("FIGURE detections %0d", detections);
         $display("FIGURE overflows %0d", overflows);
         $display("FIGURE resets %0d", resets);
+        $display("FIGURE withheld_samples %0d", withheld);
         $display("FIGURE setting_changes %0d", changes);
         $display("FIGURE sram_writes %0d", writes);
         $display("FIGURE hypotheses %0d", hyp_old);
