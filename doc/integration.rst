@@ -459,15 +459,16 @@ are part of the hand-off.
 
 ``rst_n`` (north 4) asserts asynchronously in every domain and is released
 through a two-flop synchronizer in each. The board must hold it low for at
-least 300 ns with all three clocks running. After the release every unit is
-disabled, and the host programs the settings and then sets the enables. A
-host that wants the first dwell to start at tag 0 sets SEARCH_EN before
-CAPTURE_EN. The host must leave at least 64 idle ring bits after releasing
-``rst_n``. The earliest start bit that the ring accepts is sampled at the
-67th rising edge of ``ring_clk`` after ``rst_n`` rises, and the ring must not
-be used while ``core_clk`` is stopped. The Tukuche-PS Interface Description
-gives the details in sections 3.1 (chip reset, RESET.CAPTURE after reset),
-3.2 (unit soft resets), 3.3 (test mode) and 4.1 and 4.3 (ring start-up and
+least 300 ns and three ``ring_clk`` periods, with all three clocks running.
+After the release every unit is disabled, and the host programs the settings
+and then sets the enables. A host that wants the first dwell to start at tag 0
+sets SEARCH_EN before CAPTURE_EN. The host must leave at least 64 idle ring
+bits after releasing ``rst_n``. The earliest start bit that the ring accepts
+is sampled at the 67th rising edge of ``ring_clk`` after ``rst_n`` rises, and
+the ring must not be used while ``core_clk`` is stopped. ``core_clk`` must
+also run while CTRL.CAPTURE_EN is 1. The Tukuche-PS Interface Description
+gives the details in sections 3.1 (chip reset, RESET.CAPTURE after reset), 3.2
+(unit soft resets), 3.3 (test mode) and 4.1 and 4.3 (ring start-up and
 access).
 
 Every test-mode reset bypass is one kit mux cell, an sg13g2_mux2_1 inside

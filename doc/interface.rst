@@ -63,10 +63,10 @@ synchronized separately in each domain by two flip-flops of that domain's
 clock. The capture FIFO's read side is released only after the release of
 its write side has been synchronized back into the core clock domain.
 
-``rst_n`` must be held low for at least 300 ns. This covers three periods of
-``ring_clk``, the slowest clock, so that every domain's clock has run while
-its logic is held, including flip-flops without a reset of their own whose
-contents are then discarded by their valid bits.
+``rst_n`` must be held low for at least 300 ns and three ``ring_clk``
+periods. Every domain's clock then runs while its logic is held, including
+flip-flops without a reset of their own, whose contents are discarded by
+their valid bits.
 
 The following table gives the ports while ``rst_n`` is low and until each
 domain's reset is released, in normal operation and in test mode
@@ -120,7 +120,8 @@ during a SEARCH reset create no task and are not counted as overflows.
 Detections that reach the despreader during a DESPREAD reset are discarded and
 not counted. Records offered to the record FIFO during an OUTPUT reset are
 dropped and counted in RECORD_DROPS. The output clock ``out_clk`` keeps running
-during an OUTPUT reset, and ``out_valid`` is 0.
+during an OUTPUT reset, and ``out_valid`` is 0 from the first launch edge after
+the reset starts.
 
 A CAPTURE reset is always applied to both sides of the capture FIFO. It is
 asserted on the core side, carried into the adc_clk domain by that domain's
@@ -129,9 +130,10 @@ release has been synchronized back. A reset of the write side alone could
 otherwise move the Gray-coded write pointer by more than one bit in a single
 step.
 
-After a SEARCH reset the dwell restarts at the next symbol boundary. The sample
-tags come from the channelizer, which is not reset, so the despreader's history
-addresses stay valid.
+After a SEARCH reset the first dwell starts at the first symbol boundary whose
+whole sample group arrives after the reset. The sample tags come from the
+channelizer, which is not reset, so the despreader's history addresses stay
+valid.
 
 The channelizer counts sample tags from its first output after ``rst_n``,
 and tag 0 is a symbol boundary. The search starts its first dwell at the first
@@ -147,9 +149,10 @@ first core clock after the unit's reset ends.
 
 With ``test_mode`` at 1 the chip is set up for the scan shift of the
 Tukuche-PS Specification, section 3.3. The chip then behaves as the
-following table gives, with ``scan_en`` at 0 as well as at 1. ADC data is
-not processed as in normal operation, because the capture takes a word in
-every core clock while the ADC macro keeps its own ``adc_clk``.
+following table gives, with ``scan_en`` at 0. With ``scan_en`` at 1 the scan
+chains shift, and registers, counters and the ring hold no function values.
+ADC data is not processed as in normal operation, because the capture takes a
+word in every core clock while the ADC macro keeps its own ``adc_clk``.
 
 =====================================  ==========================================================
 Item                                   Behaviour in test mode
@@ -162,8 +165,9 @@ register and FIFO write side)          written in every core clock, and words th
 domain resets                          follow ``rst_n`` without the synchronizers, so every unit
                                        leaves reset when ``rst_n`` rises
 ``out_clk``                            carries ``core_clk``, also while ``rst_n`` is low
-``out_data``, ``out_valid``,           launched by ``core_clk``
-``out_last``
+``out_data``, ``out_valid``,           launched by ``core_clk``; each byte is held for four
+``out_last``                           core clocks, so records are not transferred as section
+                                       6.1 gives
 RESET soft resets                      clear nothing; a RESET bit that is written reads 1 for
                                        16 core clocks and then 0
 CAPTURE soft reset                     reaches neither side of the capture FIFO: the write side
@@ -268,7 +272,8 @@ With a region of 7 tags (``--region 7``) it fails in 1,631 cases.
 Every part on the ring samples ``ring_in`` on the rising edge of ``ring_clk``
 and launches ``ring_out`` from the rising edge. The host drives the first
 part's ``ring_in`` and reads the last part's ``ring_out``. The line is 1 when
-idle.
+idle. ``ring_clk`` may run at any rate up to 10 MHz, and may stop between
+frames once the forwarded frame has left ``ring_out``.
 
 A frame is 64 bits long: a start bit of 0 followed by 63 bits. A part accepts
 a 0 on ``ring_in`` as a start bit only after it has sampled ``ring_in`` at 1
@@ -336,7 +341,7 @@ including the crossing into the core clock domain and back, completes within
 those eight bit times while ``core_clk`` runs at its nominal rate. Without
 ``core_clk`` a frame addressed to the part leaves with status 00, and the
 access may still be executed later, so the host must not access the ring while
-``core_clk`` is stopped.
+``core_clk`` is stopped. ``core_clk`` must also run while CTRL.CAPTURE_EN is 1.
 
 A frame sent with hop k is executed by the part at position k (0 is the part
 whose ``ring_in`` the host drives). A frame that comes back with status 00 had

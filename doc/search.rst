@@ -63,7 +63,13 @@ Port                   Width  Dir  Function
 =====================  =====  ===  ========================================================
 
 The ``det_`` fields change only together with ``det_valid`` and hold their
-values between events.
+values between events. ``sts_task_overflow`` pulses in the clock after the
+dropped sample's clock, and ``sts_hyp_count`` includes a metric from the clock
+after the lane's output register holds it.
+
+Samples may arrive on consecutive clocks. Within a tag, channel 0 comes first,
+as the channelizer sends it, and the other channels may come in any order.
+After reset a dwell starts only on channel 0 of a tag with tag mod 64 = 0.
 
 3. Windows
 ==========
@@ -106,13 +112,19 @@ enabled channel always correlates its own latest samples.
 4.1 Dwell counting
 ------------------
 
-A symbol boundary is the first sample whose tag has tag mod 64 = 0 and whose
-tag bits 8:6 differ from those of the previous boundary. At the first boundary
-after ``cfg_enable`` rises (or after reset with ``cfg_enable`` high) a dwell
-starts at symbol 0. Each later boundary advances the symbol count, and after
-symbol D - 1 a new dwell starts. ``cfg_dwell`` and ``cfg_channel_mask`` are
-taken at each dwell start and hold for that dwell. When ``cfg_enable`` falls,
-no further tasks are created and tasks already queued are completed.
+A symbol boundary is the first sample of a tag with tag mod 64 = 0 whose
+symbol (tag bits 8:6) differs from that of the last boundary. At the first
+boundary after ``cfg_enable`` rises (or after reset with ``cfg_enable`` high)
+a dwell starts at symbol 0. Each later boundary advances the symbol count, and
+after symbol D - 1 a new dwell starts. ``cfg_dwell`` and ``cfg_channel_mask``
+are taken at each dwell start and hold for that dwell. When ``cfg_enable``
+falls, no further tasks are created and tasks already queued are completed.
+
+After reset, until the first boundary, only a sample of channel 0 whose tag
+has tag mod 64 = 0 is a boundary. The first dwell after a reset therefore
+starts at a tag whose whole sample group arrives after the reset. After the
+chip reset at start-up that is tag 0 (with ``cfg_enable`` high by then), and
+after a reset that ends inside a boundary tag's group it is the next boundary.
 
 4.2 Task creation
 -----------------
@@ -134,11 +146,12 @@ its held sample, so the queue never overflows.
 ------------
 
 A round counter runs through the round clocks 0 to BINS - 1 and restarts at 0.
-In the clock before round clock k, for k < LANES, the oldest task leaves the
-queue for lane k. In round clock k the selected channel's window is read
-(the snapshot) and the task's partial sums are loaded into lane k. Only one
-lane takes a snapshot in any clock, so one window multiplexer and one partial
-sum adder serve all lanes. The snapshot frees the window.
+The first clock after reset is round clock 0. In the clock before round clock
+k, for k < LANES, the oldest task leaves the queue for lane k. In round clock
+k the selected channel's window is read (the snapshot) and the task's partial
+sums are loaded into lane k. Only one lane takes a snapshot in any clock, so
+one window multiplexer and one partial sum adder serve all lanes. The snapshot
+frees the window.
 
 The worst wait of a task, from the clock of its sample's arrival to its
 snapshot, is given for LANES = 3 and 4 in the following table. It was
@@ -407,9 +420,11 @@ slot, and that no two updates of one word are in flight together.
 ------------------------
 
 SRAM contents are undefined after reset. Every dwell starts with a write, so
-an undefined word is never added to. A dropped sample (section 3.3) in the
-first symbol of a dwell leaves that word's previous contents in place for the
-rest of the dwell.
+an undefined word is never added to. The first dwell after a reset starts at a
+tag whose whole sample group arrives after the reset (section 4.1), so no
+sample of its first symbol is lost to the reset. A sample dropped by the task
+queue (section 3.3) in the first symbol of a dwell leaves that word's previous
+contents in place for the rest of the dwell.
 
 8. Peak detection
 =================
@@ -480,12 +495,14 @@ clock apart.
 8.3 Equivalence with release 1.1
 --------------------------------
 
-The partition behaves at its ports on every clock as release 1.1 (commit
-3ccc222) does: ``det_valid``, ``det_channel``, ``det_tag``, ``det_bin``,
+Except after a reset, the partition behaves at its ports on every clock as
+release 1.1 (commit 3ccc222) does: ``det_valid``, ``det_channel``, ``det_tag``, ``det_bin``,
 ``det_peak``, ``det_mean``, ``sts_hyp_count`` and ``sts_task_overflow``. At
 both accumulator SRAMs the enable, read and write are equal on every clock,
 the address on every enabled clock and the write data on every write. The
 write data differ only on clocks without a write, where the SRAM ignores them.
+After a reset the two are equal as long as the first sample with tag mod 64 =
+0 is one of channel 0, as in the channelizer's stream.
 
 The testbench ``tests/unit/search_lockstep_tb.sv`` (``make search-lockstep``)
 runs release 1.1's partition, taken from its commit at build time, beside the
@@ -498,19 +515,26 @@ tags in bursts. Settings change at random, with periods in which
 ``cfg_floor`` and ``cfg_ratio`` change on every clock, and ``rst_n`` is pulsed
 low for 1 to 24 clocks. Because two updates of one word must never be in
 flight together, no channel repeats a tag phase within 96 clocks. Both
-partitions start from registers and SRAMs at zero. The results are given in
-the following table.
+partitions start from registers and SRAMs at zero.
 
-=====  =========  ===========  ==========  ======  ===========
-LANES  Clocks     Differences  Detections  Resets  SRAM writes
-=====  =========  ===========  ==========  ======  ===========
-3      2,000,000  0            1,296       50      840,143
-4      2,000,000  0            1,729       46      1,099,602
-=====  =========  ===========  ==========  ======  ===========
+After a reset the partition can start its first dwell later than release 1.1
+does, by design (section 4.1), which the unit case reset_group checks. After
+every reset, until a sample of channel 0 with tag mod 64 = 0 has been sent,
+the testbench therefore withholds every sample of another channel with
+tag mod 64 = 0. The results of ``make search-lockstep`` are given in the
+following table.
 
-Four further seeds of 5,000,000 clocks at each LANES value gave no difference.
-The testbench was seen to fail on a copy of the partition whose ``det_valid``
-was delayed by one clock.
+=====  =========  ===========  ==========  ======  ========  ===========
+LANES  Clocks     Differences  Detections  Resets  Withheld  SRAM writes
+=====  =========  ===========  ==========  ======  ========  ===========
+3      2,000,000  0            1,467       54      11        836,402
+4      2,000,000  0            1,810       39      83        1,053,160
+=====  =========  ===========  ==========  ======  ========  ===========
+
+Four further seeds (11 to 14) of 5,000,000 clocks at each LANES value gave no
+difference, with 38 to 132 samples withheld in a run. The testbench was seen
+to fail on a copy of the partition whose ``det_valid`` was delayed by one
+clock, and on one that took every symbol boundary only on channel 0.
 
 9. Size
 =======
@@ -541,12 +565,12 @@ clears the windows, held samples, task queue, lanes, accumulator pipeline,
 peak state valid bits, dwell counter, ``sts_hyp_count`` and the ``det_``
 outputs. Tasks in flight are discarded and no write of theirs reaches the
 SRAMs. Samples that arrive during reset are ignored and not counted as
-overflows. After release the dwell restarts at the next symbol boundary. The
-sample tags come from outside the partition and are not changed, so detection
-tags stay aligned with the history SRAM. Every register that reset clears has
-an asynchronous clear, so one clock of reset is enough for the partition. The
-minimum SEARCH reset of the Tukuche-PS Interface Description (16 core clocks)
-covers it.
+overflows. After release the first dwell starts as section 4.1 gives, at a tag
+whose whole sample group arrives after the reset. The sample tags come from
+outside the partition and are not changed, so detection tags stay aligned with
+the history SRAM. Every register that reset clears has an asynchronous clear,
+so one clock of reset is enough for the partition. The minimum SEARCH reset of
+the Tukuche-PS Interface Description (16 core clocks) covers it.
 
 11. Verification
 ================
@@ -569,22 +593,28 @@ overload   a full frame every 15 clocks: held samples and overflows, counted aga
            the schedule model, no detections
 reset      D = 2, ``rst_n`` low for 16 clocks in mid-dwell with samples offered
            meanwhile, and a sample in the first clock after release
+reset_     D = 2, floor 0, ratio 0, random samples, a tag every 30 clocks; seven
+group      resets from channel 0 of a boundary tag to before channel k (k = 1 to 7),
+           the group's own samples offered meanwhile, from random flop and SRAM
+           values; every peak at most 2 x 10,560
 =========  ==========================================================================
 
 The following table gives the results of the unit runs in Verilator (LANES
 set by a parameter override for the unit runs only).
 
-=====  ======  =====  =========  ======  ========  =====
-LANES  frames  short  fullscale  dwell3  overload  reset
-=====  ======  =====  =========  ======  ========  =====
-3      pass    pass   pass       pass    pass      pass
-4      pass    pass   pass       pass    pass      pass
-=====  ======  =====  =========  ======  ========  =====
+=====  ======  =====  =========  ======  ========  =====  ===========
+LANES  frames  short  fullscale  dwell3  overload  reset  reset_group
+=====  ======  =====  =========  ======  ========  =====  ===========
+3      pass    pass   pass       pass    pass      pass   pass
+4      pass    pass   pass       pass    pass      pass   pass
+=====  ======  =====  =========  ======  ========  =====  ===========
 
-Every case except overload also passes with a frame every 23 clocks. At
+Every case except overload and reset_group also passes with a frame every 23
+clocks. At
 LANES = 2 the partition stops elaboration with its message, which the case
 search2_elaboration checks. The tie cases of the Tukuche-PS Testbench,
 section 7, also pass at LANES = 3 and 4. The
 checks were seen to fail on altered RTL (a wrong coefficient sign, a corrupted
 write word, a doubled read token, a reversed tie rule in either comparison, a
-lost hold, an early overflow and a missing lane slot).
+lost hold, an early overflow, a missing lane slot, and a first dwell after
+reset started on a channel other than 0, which reset_group caught).

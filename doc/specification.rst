@@ -252,9 +252,9 @@ no overflow occurs.
 
 SRAM contents are undefined after reset. The search starts at a dwell
 boundary, so every accumulator is written before it is read, and the
-despreader reads only history written since reset. A soft reset of the search
-partition restarts the dwell at the next boundary and leaves the sample tags
-unchanged.
+despreader reads only history written since reset. After a soft reset of the
+search partition the first dwell starts at the first boundary whose whole
+sample group arrives after the reset, and the sample tags run on unchanged.
 
 6. Floorplan
 ============
