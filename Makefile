@@ -385,12 +385,12 @@ endef
 
 # $(call flat_step,mode,corner)
 define flat_step
-	$(call signoff_step,flat-$(1)-$(2),FLAT_MODE=$(1) FLAT_CORNER=$(2) BUILD=$(BUILD) $(FLAT_CHIP) CHIP_SPEF=$(call corner_spef,$(2)) $(ROUTE) scripts/flat_timing.tcl)
+	$(call signoff_step,flat-$(1)-$(2),FLAT_MODE=$(1) FLAT_CORNER=$(2) BUILD=$(BUILD) $(FLAT_CHIP) CHIP_SPEF=$(call corner_spef,$(2)) $(TIMER) scripts/flat_timing.tcl)
 endef
 
 # $(call port_step,mode,corner)
 define port_step
-	$(call signoff_step,port-$(1)-$(2),mkdir -p $(BUILD)/port_timing && PORT_MODE=$(1) PORT_CORNER=$(2) BUILD=$(BUILD) $(PORT_CHIP) REPORTS=$(BUILD)/port_timing $(ROUTE) scripts/port_timing.tcl)
+	$(call signoff_step,port-$(1)-$(2),mkdir -p $(BUILD)/port_timing && PORT_MODE=$(1) PORT_CORNER=$(2) BUILD=$(BUILD) $(PORT_CHIP) REPORTS=$(BUILD)/port_timing $(TIMER) scripts/port_timing.tcl)
 endef
 
 .PHONY: signoff

@@ -169,7 +169,8 @@ foreach driver $drivers {
   }
   set driver [get_full_name $object]
   set net [get_nets -quiet -of_objects $object]
-  set net_name [expr {[llength $net] == 1 ? [get_full_name $net] : ""}]
+  # a pin without a net gives none, or the null object in some timers
+  set net_name [expr {[llength $net] == 1 && $net ne "NULL" ? [get_full_name $net] : ""}]
   set index 0
   foreach entry $listed {
     lassign $entry kind name pattern

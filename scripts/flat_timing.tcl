@@ -5,6 +5,19 @@
 source [file dirname [info script]]/flat_design.tcl
 
 # ============================================================================
+# Asynchronous clears
+# ============================================================================
+
+# The timer leaves the arcs through a flop's asynchronous clear and preset
+# off unless asked.  With them on, the assertion of every reset, chip or soft,
+# is timed through each flop that it clears to whatever that flop drives.
+sta::set_preset_clr_arcs_enabled 1
+if {[sta::preset_clr_arcs_enabled] != 1} {
+  error "flat timing: the arcs through asynchronous clears could not be turned on"
+}
+puts "  arcs through [llength [get_pins -quiet -hierarchical {*/RESET_B */SET_B}]] asynchronous clear and preset pins timed"
+
+# ============================================================================
 # Slack
 # ============================================================================
 

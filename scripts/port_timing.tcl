@@ -64,7 +64,14 @@ set inputs [list \
   "chip parasitics"      [expr {[info exists ::env(CHIP_PARASITICS)] ? $::env(CHIP_PARASITICS) : "$port_build/signoff/tukuche/parasitics"}]/$signoff_corner.spef \
   "constraints"          $port_sdc \
   "chip scan chains"     [expr {[info exists ::env(CHIP_SCAN_CHAINS)] ? $::env(CHIP_SCAN_CHAINS) : "$port_build/tukuche/scan_chains.txt"}] \
-  "partition scan chains" [expr {[info exists ::env(PARTITION_SCAN_CHAINS)] ? $::env(PARTITION_SCAN_CHAINS) : "$port_build/search/scan_chains.txt"}]]
+  "partition scan chains" [expr {[info exists ::env(PARTITION_SCAN_CHAINS)] ? $::env(PARTITION_SCAN_CHAINS) : "$port_build/search/scan_chains.txt"}] \
+  "technology LEF"        $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  "cell LEF"              $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  "pad LEF"               $kit/sg13g2_io/lef/sg13g2_io.lef \
+  "bond pad LEF"          [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/ihp-sg13g2"}]/lef/bondpad_70x70.lef \
+  "SRAM LEF"              $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+  "ADC LEF"               views/adc_dual10.lef \
+  "partition LEF"         $port_build/search/search.lef]
 foreach {what file} $inputs {
   if {![file readable $file]} {
     error "port timing: no $what: $file does not exist"
@@ -76,6 +83,10 @@ foreach {what file} $inputs {
 # Design
 # ============================================================================
 
+# The timer links a netlist only once a technology is read
+foreach what {"technology LEF" "cell LEF" "pad LEF" "bond pad LEF" "SRAM LEF" "ADC LEF" "partition LEF"} {
+  read_lef $input($what)
+}
 foreach what {"cell library" "pad library" "SRAM library" "ADC view" "partition view"} {
   read_liberty $input($what)
 }
@@ -92,6 +103,11 @@ set_propagated_clock [all_clocks]
 
 # Parasitics after the constraints, so that the board loads reach every net
 read_spef $input(chip parasitics)
+
+# The timer leaves the arcs through a flop's asynchronous clear and preset
+# off unless asked.  With them on, the assertion of every reset, chip or soft,
+# is timed through each flop that it clears to the ports and pins below.
+sta::set_preset_clr_arcs_enabled 1
 
 # ============================================================================
 # Table
@@ -289,6 +305,10 @@ proc names {ports} {
 # Clocks
 # ============================================================================
 
+# A generated clock has its period only once the timer has derived its
+# waveform from the master's
+sta::update_generated_clks
+
 proc clock_period {name} {
   set clock [get_clocks -quiet $name]
   if {[llength $clock] != 1} {
@@ -359,6 +379,10 @@ if {$out_period eq "" || $core_period eq ""} {
 # ============================================================================
 # Ring port and output port
 # ============================================================================
+
+set clear_arcs [sta::preset_clr_arcs_enabled]
+row "clear and preset arcs timed" [expr {$clear_arcs == 1 ? "on" : "off"}] "on" [expr {$clear_arcs == 1 ? "PASS" : "FAIL"}] \
+  "[llength [get_pins -quiet -hierarchical {*/RESET_B */SET_B}]] clear and preset pins"
 
 set ring_in   [get_ports ring_in]
 set ring_out  [get_ports ring_out]
@@ -541,25 +565,31 @@ if {$port_mode eq "func"} {
   set worst {}
   foreach pin $adc_data {
     set name [get_full_name $pin]
+    # Each search frees the path ends of the one before: read the setup
+    # path before the hold search
     set setup [worst_path max -through $pin]
+    if {$setup ne ""} {
+      set capture [get_property $setup endpoint]
+      set capture_clock [get_property [get_property $setup endpoint_clock] name]
+      set late [arrival_at $setup $pin]
+      set setup_slack [get_property $setup slack]
+    }
     set hold  [worst_path min -through $pin]
     if {$setup eq "" || $hold eq "" || ![dict exists $capture_flops $name]} {
       puts $tsv [join [list $port_mode $port_corner $name - - - - - - - - - - FAIL] \t]
       row "ADC data pin timed" "none" ">= 0" FAIL "$name reaches no timed register"
       continue
     }
-    set capture [get_property $setup endpoint]
-    set capture_clock [get_property [get_property $setup endpoint_clock] name]
-    set late  [arrival_at $setup $pin]
     set early [arrival_at $hold $pin]
+    set hold_slack [get_property $hold slack]
     if {![number $late] || ![number $early]} {
       error "port timing: no arrival at $name on its own paths"
     }
     set late  [expr {$late - $clock_late}]
     set early [expr {$early - $clock_early}]
     set scan [scan_pin [get_cells -of_objects $capture]]
-    set figures(setup_view)  [get_property $setup slack]
-    set figures(hold_view)   [get_property $hold slack]
+    set figures(setup_view)  $setup_slack
+    set figures(hold_view)   $hold_slack
     set figures(setup_valid) [expr {$figures(setup_view) + $late - $spec_adc_valid}]
     set figures(hold_held)   [expr {$figures(hold_view) - ($early - $spec_adc_hold)}]
     set figures(scan_setup)  [expr {$scan eq "" ? "none" : [path_slack max -to $scan]}]

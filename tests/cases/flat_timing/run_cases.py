@@ -6,7 +6,7 @@
 script on each, holding it to its expected exit code and message.
 
 The layout and parasitics come from BUILD (default build), the copies go to
-CASES_OUT (default /tmp/flat_timing_cases), and the router's command is ROUTE
+CASES_OUT (default /tmp/flat_timing_cases), and the timer's command is TIMER
 of the tool layer (tools/tools.mk).
 """
 
@@ -19,7 +19,7 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 EDIT = "python3 tests/cases/flat_timing/edit_spef.py"
-FLAT = "FLAT_MODE=func FLAT_CORNER=slow $ROUTE scripts/flat_timing.tcl"
+FLAT = "FLAT_MODE=func FLAT_CORNER=slow $TIMER scripts/flat_timing.tcl"
 CHIP = "$BUILD/signoff/tukuche/parasitics/slow_1p08V_125C.spef"
 PARTITION = "$BUILD/signoff/search/parasitics/slow_1p08V_125C.spef"
 ROUTER = "$BUILD/tukuche/final_slow.spef"
@@ -39,12 +39,12 @@ CASES = [
 ]
 
 
-def route_command():
-    """The router's command, as make sees it."""
-    if os.environ.get("ROUTE"):
-        return os.environ["ROUTE"]
+def timer_command():
+    """The timer's command, as make sees it."""
+    if os.environ.get("TIMER"):
+        return os.environ["TIMER"]
     done = subprocess.run(["make", "-s", "--no-print-directory", "-f", "tools/tools.mk", "THREADS=4",
-                           "--eval", "print-route: ; @echo $(ROUTE)", "print-route"],
+                           "--eval", "print-timer: ; @echo $(TIMER)", "print-timer"],
                           capture_output=True, text=True, cwd=ROOT)
     return done.stdout.strip() if done.returncode == 0 else ""
 
@@ -55,9 +55,9 @@ def main():
     args = parser.parse_args()
 
     environment = dict(os.environ)
-    environment["ROUTE"] = route_command()
-    if not environment["ROUTE"]:
-        print("no router command: ROUTE is unset and tools/tools.mk gives none")
+    environment["TIMER"] = timer_command()
+    if not environment["TIMER"]:
+        print("no timer command: TIMER is unset and tools/tools.mk gives none")
         return 1
     environment.setdefault("BUILD", "build")
     environment["OUT"] = environment.get("CASES_OUT", "/tmp/flat_timing_cases")
