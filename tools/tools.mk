@@ -30,10 +30,10 @@ flow-tools:
 	   echo "flow tools: $$(head -1 $(BUILD)/tools/$$tool.version)"; \
 	 done
 
-# Timer of the flat and port timing steps: OpenROAD, since laypnr has no
+# Timer of the flat and port timing steps: OpenSTA, since laypnr has no
 # command that turns on the arcs through asynchronous clears and presets
 # (README.rst, section 5)
-TIMER = openroad -no_init -no_splash -threads $(THREADS) -exit
+TIMER = sta -no_init -no_splash -threads $(THREADS) -exit
 
 # Clock tree: the tree builder spends skew on timing unless it is bounded
 export CTS_ARGS ?= -max_skew 0.15
