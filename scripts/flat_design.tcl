@@ -95,15 +95,24 @@ lassign [flat_input PARTITION_SPEF $flat_build/signoff/search/parasitics/$signof
   [list $flat_build/search/$router_corner.spef $flat_build/search/final.spef] "partition parasitics"] \
   partition_spef partition_spef_source
 
-foreach lef $flat_lefs {
-  read_lef $lef
+# A timer that links from Liberty alone has no read_lef
+if {[llength [info commands read_lef]]} {
+  foreach lef $flat_lefs {
+    read_lef $lef
+  }
 }
 foreach lib $flat_libs {
   read_liberty $lib
 }
 read_verilog $chip_netlist
 read_verilog $partition_netlist
-link_design -hier $flat_top
+# OpenSTA keeps the hierarchy of the netlists as read; a timer with a
+# database flattens it unless told
+if {[llength [info commands read_lef]]} {
+  link_design -hier $flat_top
+} else {
+  link_design $flat_top
+}
 
 set ::env(SIGNOFF_MODE) $flat_mode
 read_sdc $flat_sdc
@@ -168,7 +177,13 @@ foreach driver $drivers {
     error "flat: the annotation report names $driver, which is neither one port nor one pin"
   }
   set driver [get_full_name $object]
-  set net [get_nets -quiet -of_objects $object]
+  # A top port's net carries the port's name; some timers take no port
+  # in get_nets -of_objects
+  if {[llength [get_ports -quiet $driver]] == 1} {
+    set net [get_nets -quiet $driver]
+  } else {
+    set net [get_nets -quiet -of_objects $object]
+  }
   # a pin without a net gives none, or the null object in some timers
   set net_name [expr {[llength $net] == 1 && $net ne "NULL" ? [get_full_name $net] : ""}]
   set index 0

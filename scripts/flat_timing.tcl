@@ -15,6 +15,13 @@ sta::set_preset_clr_arcs_enabled 1
 if {[sta::preset_clr_arcs_enabled] != 1} {
   error "flat timing: the arcs through asynchronous clears could not be turned on"
 }
+# The exceptions for these paths, with their reasons
+set clears_sdc [expr {[info exists ::env(CHIP_CLEARS_SDC)] ? $::env(CHIP_CLEARS_SDC) : "constraints/tukuche_clears.sdc"}]
+if {![file readable $clears_sdc]} {
+  error "flat timing: no constraints for the clears: $clears_sdc does not exist"
+}
+read_sdc $clears_sdc
+puts "  clear constraints      $clears_sdc"
 puts "  arcs through [llength [get_pins -quiet -hierarchical {*/RESET_B */SET_B}]] asynchronous clear and preset pins timed"
 
 # ============================================================================

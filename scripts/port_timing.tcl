@@ -63,6 +63,7 @@ set inputs [list \
   "chip netlist"         [expr {[info exists ::env(CHIP_NETLIST)] ? $::env(CHIP_NETLIST) : "$port_build/tukuche/final.v"}] \
   "chip parasitics"      [expr {[info exists ::env(CHIP_PARASITICS)] ? $::env(CHIP_PARASITICS) : "$port_build/signoff/tukuche/parasitics"}]/$signoff_corner.spef \
   "constraints"          $port_sdc \
+  "clear constraints"    constraints/tukuche_clears.sdc \
   "chip scan chains"     [expr {[info exists ::env(CHIP_SCAN_CHAINS)] ? $::env(CHIP_SCAN_CHAINS) : "$port_build/tukuche/scan_chains.txt"}] \
   "partition scan chains" [expr {[info exists ::env(PARTITION_SCAN_CHAINS)] ? $::env(PARTITION_SCAN_CHAINS) : "$port_build/search/scan_chains.txt"}] \
   "technology LEF"        $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
@@ -83,9 +84,12 @@ foreach {what file} $inputs {
 # Design
 # ============================================================================
 
-# The timer links a netlist only once a technology is read
-foreach what {"technology LEF" "cell LEF" "pad LEF" "bond pad LEF" "SRAM LEF" "ADC LEF" "partition LEF"} {
-  read_lef $input($what)
+# Some timers link a netlist only once a technology is read; one that links
+# from Liberty alone has no read_lef
+if {[llength [info commands read_lef]]} {
+  foreach what {"technology LEF" "cell LEF" "pad LEF" "bond pad LEF" "SRAM LEF" "ADC LEF" "partition LEF"} {
+    read_lef $input($what)
+  }
 }
 foreach what {"cell library" "pad library" "SRAM library" "ADC view" "partition view"} {
   read_liberty $input($what)
@@ -108,6 +112,7 @@ read_spef $input(chip parasitics)
 # off unless asked.  With them on, the assertion of every reset, chip or soft,
 # is timed through each flop that it clears to the ports and pins below.
 sta::set_preset_clr_arcs_enabled 1
+read_sdc $input(clear constraints)
 
 # ============================================================================
 # Table
