@@ -685,7 +685,7 @@ The chip bench then catches 25 of 30, under the bar of 26. The control draw
 is met (17 of 20). Of the five survivors, four change no output on any input
 (section 8.2), which the bar allows for. The fifth, mutant 20, belongs to a
 class that the sign-off's own rule sets aside and was counted as a survivor
-all the same (section 8.3). The pending row of ``tb/pending`` therefore
+all the same (section 8.3). The pending row of ``signoff/pending`` therefore
 gives the sign-off as its cause (its reason begins 'tool:'), names the
 scan_en check as the check that stands in, and cites section 8.2 for the
 four others.
