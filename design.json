@@ -89,7 +89,7 @@
       "+test=zero_psdu +start=8",
       "+test=noise_frame +start=22",
       "+test=align,last_detect +start=3",
-      "+test=resets +start=39",
+      "+test=resets,output_reset +start=39",
       "+test=search_reset +start=14",
       "+test=capture_reset +start=30",
       "+test=overflow +start=26",

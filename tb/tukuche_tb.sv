@@ -203,6 +203,9 @@ module tukuche_tb;
     end
   end
 
+  // A test moves the next rising edge of ring_clk later by this much, once
+  real ring_slip_ns = 0.0;
+
   initial begin
     real    next;
     longint delay;
@@ -222,6 +225,8 @@ module tukuche_tb;
       #(delay_ps(next) / 1000.0);
       ring_clk = 1'b0;
       next += ring_period_ns / 2.0;
+      next += ring_slip_ns;
+      ring_slip_ns = 0.0;
     end
   end
 
@@ -1104,6 +1109,209 @@ module tukuche_tb;
     check_counters(single);
   endtask
 
+  // OUTPUT resets while the port sends, one at each phase of out_clk in
+  // turn. With floor and ratio at 0 every dwell of every channel raises a
+  // detection, so DETECT records leave in a burst at each dwell boundary,
+  // one dwell (640 ADC words) apart. Each RESET write is timed from one
+  // burst to execute early in the next, and the ring's edges are moved
+  // first so that the write's execution edge lies half a core period past
+  // the wanted core edge of out_clk. The receiver checks that out_ changes
+  // only at the launch edge.
+  localparam int  OUTPUT_ROUNDS_MIN = 8;
+  localparam int  OUTPUT_ROUNDS_MAX = 16;
+  localparam real BURST_GAP_NS = 4000.0;
+  localparam real BURST_LAND_NS = 300.0;
+
+  real out_rise_ns = -1.0;
+  real out_busy_ns = -1.0e9;
+
+  always @(posedge out_clk) begin
+    out_rise_ns = $realtime;
+    if (out_valid === 1'b1)
+      out_busy_ns = $realtime;
+  end
+
+  // Time since the latest rise of out_clk, within one out_clk period
+  function automatic real out_clk_offset(input real at_ns);
+    real period;
+    real offset;
+    period = 4.0 * core_period_ns;
+    offset = at_ns - out_rise_ns;
+    while (offset < 0.0)
+      offset += period;
+    while (offset >= period - 0.001)
+      offset -= period;
+    return offset;
+  endfunction
+
+  // The first rise of out_clk with out_valid at 1 after BURST_GAP_NS of
+  // rises with it at 0, or -1 once limit_ns has passed
+  task automatic wait_burst(input real limit_ns, output real start);
+    real busy;
+    busy = out_busy_ns;
+    start = -1.0;
+    while (start < 0.0 && $realtime < limit_ns) begin
+      @(posedge out_clk);
+      if (out_valid === 1'b1) begin
+        if ($realtime - busy >= BURST_GAP_NS)
+          start = $realtime;
+        busy = $realtime;
+      end
+    end
+  endtask
+
+  // One RESET write timed from the burst that began at start to execute
+  // early in the next, which it returns in next_start. A dwell in which
+  // every context ignores its detection sends no record, and the next
+  // burst is then taken to start one dwell on.
+  task automatic output_reset_round(input int round, input real start, input int unsigned records_before,
+                                    output real next_start, output int unsigned records_after, output int id,
+                                    output int phase, output bit busy, output bit resumed);
+    real         out_period;
+    real         dwell_ns;
+    real         offset;
+    real         reference_ns;
+    real         execute_ns;
+    real         window_end;
+    real         first_zero;
+    longint      reference;
+    longint      execute_edge;
+    int          zeros;
+    int          longest;
+    int unsigned cuts;
+    logic        clock_before;
+    bit          sampled;
+
+    out_period = 4.0 * core_period_ns;
+    dwell_ns = 640.0 * adc_period_ns;
+
+    // ring edges moved to the wanted phase
+    ring_edge();
+    offset = out_clk_offset($realtime);
+    ring_slip_ns = ((round % 4) + 0.5) * core_period_ns - offset;
+    if (ring_slip_ns < 0.0)
+      ring_slip_ns += out_period;
+    ring_edge();
+    reference = ring.edges;
+    reference_ns = $realtime;
+
+    // The write executes a few core clocks after the ring edge that
+    // follows the one that samples its bit 63, 65 edges after its start
+    execute_edge = reference + longint'($ceil((start + dwell_ns + BURST_LAND_NS - reference_ns) / ring_period_ns));
+    execute_ns = reference_ns + (execute_edge - reference) * ring_period_ns;
+    id = post(ring_frame(0, 1, REG_RESET, {28'h0, RESET_OUTPUT}, 2'b00), 64, 1, execute_edge - 65);
+    wait_burst(execute_ns - 1.5 * ring_period_ns, next_start);
+    if (next_start < 0.0)
+      next_start = start + dwell_ns;
+
+    // from the edge that samples bit 63 to the end of the latest reset
+    // that the write can start, eight bit times on
+    while (ring.edges < execute_edge - 1)
+      @(ring_stepped);
+    check(ring.txns[id].started && ring.txns[id].start_edge == execute_edge - 65 && ring.edges == execute_edge - 1,
+          $sformatf("output_reset: RESET write %0d started at ring edge %0d, planned %0d, and watched from edge %0d",
+                    round, ring.txns[id].start_edge, execute_edge - 65, ring.edges));
+    rx_cut_allowed = 1;
+    cuts = rx_cuts;
+    window_end = execute_ns + 7.0 * ring_period_ns + 20.0 * core_period_ns;
+    clock_before = out_clk;
+    sampled = 0;
+    busy = 0;
+    resumed = 0;
+    phase = 0;
+    zeros = 0;
+    longest = 0;
+    first_zero = -1.0;
+    while ($realtime < window_end) begin
+      @(negedge core_clk);
+      if (!sampled && $realtime >= execute_ns) begin
+        sampled = 1;
+        busy = (out_valid === 1'b1);
+        phase = int'($floor(out_clk_offset(execute_ns) / core_period_ns)) % 4;
+        resumed = (rx_record_count > records_before);
+      end
+      if (out_clk === 1'b1 && clock_before === 1'b0) begin
+        if (out_valid === 1'b0) begin
+          zeros++;
+          if (zeros > longest)
+            longest = zeros;
+          if (first_zero < 0.0 && sampled)
+            first_zero = $realtime - execute_ns;
+        end
+        else
+          zeros = 0;
+      end
+      clock_before = out_clk;
+    end
+    rx_cut_allowed = 0;
+    records_after = rx_record_count;
+    $display("OUTPUT RESET %0d: ring edge %0.3f ns after out_clk (phase %0d), out_valid %b, %0d records cut, out_valid 0 at out_clk %0.1f ns after the edge",
+             round, out_clk_offset(execute_ns), phase, busy, rx_cuts - cuts, first_zero);
+    check(longest >= 3, $sformatf("output_reset: out_valid not 0 for three out_clk periods after RESET write %0d",
+                                  round));
+  endtask
+
+  task automatic test_output_reset();
+    logic [19:0] noise [$];
+    int          ids [$];
+    int          reached [4];
+    int          rounds;
+    int          quiet;
+    int          id;
+    int          phase;
+    bit          busy;
+    bit          resumed;
+    real         start;
+    int unsigned records;
+
+    chip_reset();
+    for (int k = 0; k < 20_000; k++)
+      noise.push_back({10'($urandom_range(160)) - 10'd80, 10'($urandom_range(160)) - 10'd80});
+    adc_words = noise;
+    adc_position = 0;
+    adc_playing = 1;
+    ctrl_mirror = 32'h0000_FF0F;
+    write_batch('{REG_DETECT_CFG, REG_SEARCH_CFG, REG_CTRL, REG_CTRL},
+                '{32'h0000_0000, 32'h0000_0020, 32'h0000_FF0E, 32'h0000_FF0F});
+    records = rx_record_count;
+    wait_burst($realtime + 2560.0 * adc_period_ns, start);
+    check(start >= 0.0, "output_reset: no record with floor and ratio at 0");
+
+    reached = '{0, 0, 0, 0};
+    rounds = 0;
+    quiet = 0;
+    while (start >= 0.0 && rounds < OUTPUT_ROUNDS_MAX &&
+           (rounds < OUTPUT_ROUNDS_MIN || reached[0] < 2 || reached[1] < 2 || reached[2] < 2 || reached[3] < 2)) begin
+      output_reset_round(rounds, start, records, start, records, id, phase, busy, resumed);
+      ids.push_back(id);
+      if (busy)
+        reached[phase]++;
+      quiet = resumed ? 0 : quiet + 1;
+      check(quiet < 2, $sformatf("output_reset: no whole record in the two dwells after RESET write %0d", rounds - 2));
+      rounds++;
+    end
+
+    // records resume after the last
+    wait_burst($realtime + 1280.0 * adc_period_ns + BURST_GAP_NS, start);
+    check(start >= 0.0, "output_reset: no record within two dwells after the last RESET write");
+    repeat (8)
+      @(posedge out_clk);
+    check(rx_record_count > records, "output_reset: no whole record after the last RESET write");
+
+    foreach (ids[k]) begin
+      wait_done(ids[k]);
+      check(ring.txns[ids[k]].returned && ring.txns[ids[k]].returned_frame[17:16] == 2'b01,
+            $sformatf("output_reset: RESET write %0d returned %s", k, frame_text(ring.txns[ids[k]].returned_frame)));
+    end
+    $display("OUTPUT RESET: %0d writes, out_valid 1 at the edge %0d, %0d, %0d and %0d times at phases 0 to 3",
+             rounds, reached[0], reached[1], reached[2], reached[3]);
+    foreach (reached[k])
+      check(reached[k] >= 2, $sformatf("output_reset: out_valid 1 at %0d writes of phase %0d, expected 2 or more",
+                                       reached[k], k));
+    reg_expect(REG_RESET, 32'h0);
+    check(adc_playing, "output_reset: the noise ran out");
+  endtask
+
   // SEARCH soft reset at a random cycle in mid-traffic and a channel turned
   // off and on, then one frame on every channel decodes. The workload's
   // records are held leniently, since the reset lands at a random cycle,
@@ -1726,6 +1934,9 @@ module tukuche_tb;
       end
       "resets": begin
         test_resets();
+      end
+      "output_reset": begin
+        test_output_reset();
       end
       "search_reset": begin
         test_search_reset();
