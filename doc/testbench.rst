@@ -99,7 +99,7 @@ offsets                                35     as released
 zero_psdu                              8      as released
 noise_frame                            22     as released
 align,last_detect                      3      align, then last_detect, both at a start of 3 words
-resets                                 39     as released
+resets,output_reset                    39     resets as released, then output_reset (section 8)
 search_reset                           14     as released
 capture_reset                          30     as released
 overflow                               26     as released
@@ -624,7 +624,26 @@ l_drift_votes               offsets    eight frames at 2,500 ppm drift and 20 dB
 scan_en check               none       with ``+scan_en_check`` under its own top, at the RTL: eight clocks of
                                        ``scan_en`` at 1 in test mode advance both gated stages of HYP_COUNT
                                        by 8 (section 8.3, ``make scan_en_check``)
+output_reset                resets     eight OUTPUT resets while DETECT records leave in bursts (floor and
+                                       ratio 0, D = 2), each timed by a one-off shift of ``ring_clk`` to a
+                                       chosen phase of ``out_clk``, each phase reached twice: out_ changes
+                                       only one core period after a rise of ``out_clk`` (the receiver's
+                                       check), out_valid is 0 for three rises of ``out_clk`` after the
+                                       write, and a whole record follows within two dwells
 ==========================  =========  ===================================================================
+
+The output_reset test was seen to fail on the RTL whose OUTPUT reset
+cleared the out_ flops, in Verilator and in the four-state simulator, with
+``MISMATCH 2616406.982 ns: output port: out_ changed 16.666 ns after the
+out_clk edge, expected 8.333`` (and 24.999 and 0.000 ns at other phases); a
+reset at the fourth phase lands on the launch edge itself and cannot show
+that fault. It also failed on a copy whose OUTPUT reset did nothing (no
+three rises with out_valid at 0, in 7 of 8 rounds) and on one whose output
+unit stayed in reset (no whole record after the first write). It adds
+233 us of simulated time to the resets run and about 0.5 s of processor
+time. The phase that the bench reports is that of the ring edge that
+samples the write; the reset's own core edge follows it by a fixed 3 to 4
+core clocks, which the bench cannot see.
 
 The directed case l_drift_votes lies in ``tests/cases/directed`` and is
 written by ``python3 -m model.vectors --directed`` with the same model as
