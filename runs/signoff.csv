@@ -16,18 +16,18 @@ search,timed_endpoints,31241
 search,wire_length_um,1.59237e+06
 tukuche,bench_mhyp_per_s,256
 tukuche,cell_area_share_of_release_1_1,0.911633
-tukuche,cell_area_um2,545097
+tukuche,cell_area_um2,545808
 tukuche,core_area_um2,3.71988e+06
 tukuche,die_area_um2,6.9169e+06
-tukuche,excepted_endpoints,392
+tukuche,excepted_endpoints,432
 tukuche,exceptions,21
-tukuche,hold_slack_ns,0.02623
+tukuche,hold_slack_ns,0.039612
 tukuche,max_delays_ns,24.999
 tukuche,period_ns,8.333
 tukuche,power_mw,88.7238
 tukuche,power_share_of_release_1_1,0.889387
-tukuche,setup_slack_ns,0.839832
-tukuche,synth_cells,25830
+tukuche,setup_slack_ns,0.164702
+tukuche,synth_cells,25877
 tukuche,timed_endpoints,21515
 tukuche,wire_length_um,2.06117e+06
 tukuche-eco1,bench_mhyp_per_s,256
