@@ -29,7 +29,7 @@ tukuche,power_share_of_release_1_1,0.889387
 tukuche,setup_slack_ns,0.164702
 tukuche,synth_cells,25877
 tukuche,timed_endpoints,21515
-tukuche,wire_length_um,2.06117e+06
+tukuche,wire_length_um,2.16388e+06
 tukuche-eco1,bench_mhyp_per_s,256
 tukuche-eco1,cell_area_um2,597934
 tukuche-eco1,core_area_um2,3.9597e+06
