@@ -570,32 +570,39 @@ so both are only bounded.
 6.2 Slack at the pads
 ---------------------
 
-The worst slack of each group of ports in run release-2.0 is given in the
-following table, at the slow and fast corners. Every figure is from the
-chip's sign-off report but the ``ring_in`` hold in func mode, which is from
-the project's port timing step of the same run. The report gives each
-register's worst path only, and a ``ring_in`` hold path need not be the
-worst at its register.
+The worst slack to or from each group of ports on release 2.0's layout
+(commit 5d8abdf, run release-2.0-m) is given in the following table, at
+the slow and fast corners. The figures come from an OpenSTA session on the
+release netlist with the sign-off's parasitics and ``constraints/tukuche.sdc``,
+timed as the sign-off times them. The project's port timing step, which also
+times the paths through the flops' asynchronous clears with the exceptions
+of ``constraints/tukuche_clears.sdc``, meets every port budget of both modes
+at three corners in the same run.
 
 ==================================  ===============  ===============  ===============  ===============
 Ports                               Setup, slow      Setup, fast      Hold, slow       Hold, fast
 ==================================  ===============  ===============  ===============  ===============
-``ring_in``, func                   +54.014 ns       +57.031 ns       +2.063 ns        +0.782 ns
-``ring_out``, func                  +43.345 ns       +49.872 ns       +9.942 ns        +4.119 ns
-``out_``, func                      +8.422 ns        +9.168 ns        +6.540 ns        +7.488 ns
-``irq``, func                       +9.679 ns        +13.859 ns       \-               \-
-``scan_out``, func                  +5.136 ns        +11.714 ns       \-               \-
-``scan_in``, func                   +3.477 ns        +8.086 ns        +1.182 ns        +0.329 ns
-Outputs, shift                      +1.140 ns        +8.490 ns        +7.138 ns        +2.837 ns
-Inputs, shift                       +29.496 ns       +32.252 ns       +1.182 ns        +0.329 ns
+``ring_in``, func                   +53.232 ns       +56.694 ns       +1.434 ns        +0.519 ns
+``ring_out``, func                  +43.375 ns       +49.862 ns       +9.976 ns        +4.141 ns
+``out_``, func                      +7.972 ns        +9.025 ns        +7.947 ns        +7.942 ns
+``irq``, func                       +9.107 ns        +13.668 ns       \-               \-
+``scan_out``, func                  +5.194 ns        +11.742 ns       \-               \-
+``scan_in``, func                   +3.216 ns        +8.004 ns        +1.172 ns        +0.333 ns
+Outputs, shift                      +1.093 ns        +8.474 ns        +6.901 ns        +2.718 ns
+Inputs, shift                       +28.719 ns       +31.916 ns       +0.886 ns        +0.267 ns
 ==================================  ===============  ===============  ===============  ===============
+
+An OUTPUT soft reset clears the output port's stage registers, not the
+``out_`` flops, which chip reset alone clears; the flops take the cleared
+stage at their next launch edge, so the ``out_`` pads change only one core
+period after a rise of ``out_clk`` (Tukuche-PS Interface Description,
+section 6.1), soft reset or not.
 
 In func mode ``scan_en`` at 0 selects the functional data pin at every
 scan flop, so the setup of ``scan_in`` is cut where a chain starts on a
 ``core_clk`` flop. The chain that starts on a capture FIFO flop of
-``adc_clk`` keeps the crossing's bound, and release-2.0 times it from
-``scan_in[0]`` to ``u_capture.u_fifo.memory[8][14]``'s scan data pin at
-+3.477 ns (slow) and +8.086 ns (fast).
+``adc_clk`` keeps the crossing's bound, which the table's ``scan_in`` row
+includes.
 
 The output pads are slow into 10 pF. At the slow corner the kit's pad
 Liberty gives the 16 mA pads of the ``out_`` port a 3.75 ns transition into

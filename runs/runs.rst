@@ -611,3 +611,113 @@ cause and fix.
      - \-
      - \-
      - README
+   * - layout-1
+     - tukuche
+     - 4eaee70 RTL (output port and dwell-start mends)
+     - global route stopped: 13 tracks of overflow after repair, bound 10
+     - \-
+     - \-
+     - \-
+     - 13
+     - \-
+     - \-
+     - reset-mends
+   * - layout-2
+     - both
+     - b7a0112 (bound 20)
+     - routed: 0 router and 0 antenna violations; flow's figures chip +0.762 / +0.080, partition +1.227 / +0.074
+     - +0.762
+     - 0.00
+     - +0.080
+     - 13
+     - 0
+     - 544,812
+     - reset-mends
+   * - old-port
+     - tukuche
+     - release 2.0 layout (b3722bf rebuilt), router parasitics
+     - port timing with the clear arcs on, func slow: out_ setup -8.270, hold -1.463 ns from u_output_reset
+     - -8.270
+     - \-
+     - -1.463
+     - \-
+     - \-
+     - \-
+     - reset-mends
+   * - arcs-1
+     - both
+     - layout-2, router parasitics
+     - flat timing with the clear arcs, chip reset's clear paths cut: 969 endpoints below +0.05 ns at the slow corner
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - reset-mends
+   * - arcs-2
+     - both
+     - layout-2, sign-off parasitics, OpenSTA
+     - 12 flat and 12 port runs: only func slow fails (flat setup -3.092 ns, 390 endpoints, TNS -733 ns; port -2.967 ns)
+     - -3.092
+     - -733.1
+     - +0.040
+     - \-
+     - \-
+     - \-
+     - reset-mends
+   * - mut1
+     - tukuche
+     - 9c57d46
+     - signoff --only mutants: 25 of 30, control 17 of 20; mutant 20 still counted
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - reset-mends
+   * - mut-search
+     - search
+     - 8c8cf2d
+     - signoff --only mutants: 26 of 30, control 17 of 20, pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - reset-mends
+   * - pre-search, pre-chip
+     - both
+     - 8c8cf2d
+     - signoff --only size,...,record: partition within the record; chip setup +0.165 ns against +0.840 recorded
+     - +0.165
+     - 0.00
+     - +0.040
+     - \-
+     - \-
+     - \-
+     - reset-mends
+   * - rec-chip2
+     - tukuche
+     - 8c8cf2d
+     - signoff --only ... --record: chip figures of six checks written to runs/signoff.csv
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - reset-mends
+   * - compare-27
+     - both
+     - 8c8cf2d
+     - make compare-trace 12 of 12 pass; make compare 12 of 12 equal over 3,241,174 clocks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - reset-mends
