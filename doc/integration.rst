@@ -76,6 +76,27 @@ by its own rule but counted, so its pending row gives the sign-off as the
 cause and the scan_en check stands in. Every other step of the run passed,
 the scan_en check among them.
 
+Release 2.0 is now commit 5d8abdf: the RTL of cd5d64b with the output port
+and dwell-start mends at soft resets, laid out again from synthesis, and
+flat and port timing steps that time the paths through the flops'
+asynchronous clears. Run release-2.0-m is ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of that commit. Its layout
+differs from chip-r2's (MD5 sum of the final GDS
+687a12be3de618691e3e0bee69413d70). The figures of sections 2 to 5 and 7 to
+9 that name chip-r2 or release-2.0 are of the layout of cd5d64b and were
+not measured again on it; section 6.2 gives the mended layout's slack at
+the pads. The mended layout's main figures are: setup +0.165 ns and hold
++0.040 ns at the chip (sign-off), insertion delay 2.446 ns and skew
+0.287 ns for ``core_clk``, static drop VDD 0.797% and VSS 0.275% across
+both levels, 88.62 mW on the workload, scan chains of 2,829 or 2,830
+flops with 0 mismatches in the shift simulation, the ADC window at the
+slow corner setup +15.42 ns and hold +0.86 ns, 0 faults in the ADC
+keep-out, supply and TM2 checks, 64 pads with 0 disagreements, and a
+hand-off of 21 files with 0 faults. Timing through the clears misses setup
+at the slow corner in func mode where a soft reset's assertion reaches a
+unit that stays out of reset; the miss and the mend that would meet it are
+in ``signoff/pending`` and in the project's README.
+
 2. ADC merge
 ============
 

@@ -46,7 +46,7 @@ No other RTL changed, and the constraints of the flow and of the sign-off
   2.0's RTL it failed in Verilator and in the four-state simulator with
   ``MISMATCH 2616406.982 ns: output port: out_ changed 16.666 ns after the
   out_clk edge, expected 8.333``; with the mend, BENCH PASS in both, and the
-  whole bench passed 12 of 12 (``signoff --only lock,design,bench``, 49.7 s
+  whole bench passed 12 of 12 (run bench-27, ``signoff --only lock,design,bench``, 49.7 s
   of processor time).
 - Partition unit bench, case reset_group: on release 2.0's RTL it failed at
   both lane counts (three lanes: ``ERROR detection 0: channel 0 peak 62364
@@ -156,3 +156,103 @@ with that proof. The misses stand as two rows of ``signoff/pending``.
   such run (rec-chip) also wrote the chip's power, 72.07 mW, without the
   partition's 16.55 mW, which a run with --only does not add; that file
   was discarded.
+
+
+3. Release run
+==============
+
+On a clean checkout of commit 5d8abdf with an empty build folder, ``make
+signoff SIGNOFF_FLAGS=--release THREADS=4`` (run release-2.0-m) took about 100
+minutes and passed 30 of its 33 steps. Its layout equals that of layout-2
+(MD5 sums of both levels' DEF and GDS; the chip's GDS is
+687a12be3de618691e3e0bee69413d70). The step lines::
+
+    signoff: layout           passed    498 s
+    signoff: signoff-search   passed   1854 s
+    signoff: signoff-tukuche  failed   2474 s
+    signoff: synth-area       passed      1 s
+    signoff: bench-sim        passed     26 s
+    signoff: compare          passed    426 s
+    signoff: scan-en-check    passed    164 s
+    signoff: lockstep         passed    132 s
+    signoff: keepout          passed     26 s
+    signoff: adc-supply-em    passed      8 s
+    signoff: adc-supply-net   passed     11 s
+    signoff: tm2              passed     19 s
+    signoff: ir-split         passed      0 s
+    signoff: utilization      passed      1 s
+    signoff: clocks           passed      2 s
+    signoff: flat-func-slow   failed     20 s
+    signoff: flat-func-typical passed     21 s
+    signoff: flat-func-fast   passed     17 s
+    signoff: flat-shift-slow  passed     14 s
+    signoff: flat-shift-typical passed     15 s
+    signoff: flat-shift-fast  passed     14 s
+    signoff: port-func-slow   failed     10 s
+    signoff: port-func-typical passed     11 s
+    signoff: port-func-fast   passed     11 s
+    signoff: port-shift-slow  passed      8 s
+    signoff: port-shift-typical passed      9 s
+    signoff: port-shift-fast  passed     10 s
+    signoff: scan-shift       passed      2 s
+    signoff: startup          passed      2 s
+    signoff: pad-list         passed      7 s
+    signoff: handoff          passed     54 s
+    signoff: unit             passed     75 s
+    signoff: breaks           passed      6 s
+    signoff: 30 of 33 steps passed
+
+The last lines of the two sign-off reports::
+
+    SIGNOFF PASS search: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF FAIL tukuche (not signed off): 30 passed; failed: mutants, record; not applicable: frozen, faults
+
+The chip's record check failed on one figure, ``fail wire_length_um:
+2.1639e+06, recorded as 2.0612e+06 (within 4.12e+04)``: the mended layout
+has 5% more wire than release 2.0's, and the routing check that gives the
+figure had not been among those re-recorded in rec-chip2. Commit 4229193
+wrote it (run rec-wire, ``--only routing,record --record``), and the chip's
+sign-off was run again whole with ``--release`` on the same build
+(release-chip2, section 3.1).
+
+The flat and port timing steps at the slow corner in func mode failed on
+the soft reset misses of section 2.4, with the same figures as run arcs-2
+(flat setup -3.092 ns, TNS -733.148 ns; port 'all paths, setup' -2.967 ns).
+Every other flat and port run passed: flat func typical +1.072 / +0.107 ns,
+fast +2.235 / +0.040 ns; shift slow +1.042 / +0.176 ns, typical +5.821 /
++0.107 ns, fast +8.416 / +0.057 ns (setup / hold).
+
+Figures of the run: synthesis area 1,069,525.8 um2, 10.60% below release
+1.1's RTL; 25,877 and 22,645 cells at synthesis (sign-off); utilization
+50.9% flat; setup +0.165 ns and hold +0.040 ns at the chip, +1.230 and
++0.060 ns at the partition (sign-off, no arc through a clear); insertion
+delay 2.446 ns and skew 0.287 ns over 10,822 register clock pins; static
+drop VDD 0.770% + 0.028%, VSS 0.251% + 0.025%; power 88.62 mW (chip) and
+16.55 mW (partition); coverage 99.1% / 98.7% (chip) and 98.8% / 97.8%
+(partition); mutants 25 of 30 and 17 of 20 (chip, the 'tool:' row),
+26 of 30 and 17 of 20 (partition); compare 12 of 12 equal over 3,241,174
+clocks; lockstep 0 differences at 3 and 4 lanes (11 and 83 samples
+withheld); unit 47 of 47; hand-off 21 files, 0 faults.
+
+3.1 The chip's sign-off again, and CI
+-------------------------------------
+
+With commit 4229193 checked out in the release run's worktree (only
+``runs/signoff.csv`` differs from 5d8abdf) and its build as the release
+run left it, ``signoff run signoff/tukuche.toml --release -j 4`` (run
+release-chip2) gave::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL tukuche (not signed off): 31 passed; failed: mutants; not applicable: frozen, faults
+
+with every figure equal to release-2.0-m's. The mutant check failed as in
+mut1 and release-2.0-m (25 of 30, the 'tool:' row of ``signoff/pending``).
+
+``.ci/run`` on a clean clone of commit 262cf44 with an empty HOME (run
+ci-262cf44) passed 12 of 12 steps in 2,369 s.
+
+The flat timing script's bad-input cases (``tests/cases/flat_timing``, run
+flat-cases-27) on the release layout in OpenSTA: the four bad cases failed
+with their lines; the good case printed ``48 drivers without parasitics, 0
+partly without`` and ended with exit code 1 on the slow corner's setup miss
+through the clears (``4 passed, 1 failed``).

@@ -721,3 +721,69 @@ cause and fix.
      - \-
      - \-
      - reset-mends
+   * - bench-27
+     - tukuche
+     - 7e9c2ed bench on the mended RTL
+     - signoff --only lock,design,bench: 12 of 12 runs pass, 49.7 s of processor time
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - reset-mends
+   * - release-2.0-m
+     - both
+     - 5d8abdf, clean checkout, empty build
+     - make signoff --release: search SIGNOFF PASS (29); chip fails mutants ('tool:' row) and record (wire length); flat-func-slow and port-func-slow fail (signoff/pending); 30 of 33 steps
+     - +0.165
+     - 0.00
+     - +0.040
+     - 13
+     - 0
+     - 545,808
+     - reset-mends
+   * - rec-wire
+     - tukuche
+     - release-2.0-m's layout
+     - signoff --only routing,record --record: wire_length_um 2.1639e+06 written (commit 4229193)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - reset-mends
+   * - release-chip2
+     - tukuche
+     - 4229193 on release-2.0-m's build
+     - signoff --release: 31 passed, mutants fail ('tool:' row); record 18 of 18
+     - +0.165
+     - 0.00
+     - +0.040
+     - \-
+     - 0
+     - 545,808
+     - reset-mends
+   * - ci-262cf44
+     - both
+     - 262cf44, clean clone, empty HOME
+     - .ci/run: 12 of 12 steps in 2,369 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - reset-mends
+   * - flat-cases-27
+     - both
+     - release-2.0-m's layout, OpenSTA
+     - flat timing bad-input cases: 4 bad cases fail as they must; good case exit 1 on the slow corner's clear miss
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - reset-mends

@@ -26,7 +26,7 @@ ROUTER = "$BUILD/tukuche/final_slow.spef"
 
 # name, shell line, exit code, text the output must hold
 CASES = [
-    ("good", FLAT, 0, "59 drivers without parasitics, 0 partly without"),
+    ("good", FLAT, 0, "48 drivers without parasitics, 0 partly without"),
     ("dropped", f"{EDIT} --spef {CHIP} --out $OUT/chip_dropped.spef --drop core_clk_south_net "
      f"--drop 'u_channelizer\\.u_dft\\.pass_mode\\[1\\]' && CHIP_SPEF=$OUT/chip_dropped.spef {FLAT}",
      1, "no parasitics, not listed: core_clk_south/X (net core_clk_south_net)"),
