@@ -521,7 +521,8 @@ After a reset the partition can start its first dwell later than release 1.1
 does, by design (section 4.1), which the unit case reset_group checks. After
 every reset, until a sample of channel 0 with tag mod 64 = 0 has been sent,
 the testbench therefore withholds every sample of another channel with
-tag mod 64 = 0. The results of ``make search-lockstep`` are given in the
+tag mod 64 = 0. The results of ``make search-lockstep`` (the same in step
+lockstep of run release-2.0-m) are given in the
 following table.
 
 =====  =========  ===========  ==========  ======  ========  ===========

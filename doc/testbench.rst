@@ -470,6 +470,15 @@ All twelve runs of release 1.1 passed their bench. The offsets run now spans
 clocks. ``make compare`` on release 2.0's ``rtl/`` then found 12 of 12 runs
 equal over 3,213,158 clocks.
 
+The test output_reset (section 8) fails on release 1.1's output port, whose
+OUTPUT reset cleared the out_ flops on any core edge, so the copy of release
+1.1 that the comparison builds takes that mend as it takes the revision; no
+compared port depends on it. ``make compare-trace`` then passed all twelve
+runs of release 1.1, the resets run now spans the added test, and the
+twelve traces hold 3,241,174 clocks. ``make compare`` on the mended
+``rtl/`` found 12 of 12 runs equal over 3,241,174 clocks (run compare-27,
+and step compare of run release-2.0-m).
+
 6.4 Seen to fail
 ----------------
 
@@ -669,6 +678,9 @@ more slowly in Verilator: the ring run, which plays no case, took 3.35 s on
 release 1.1 and 5.11 s on release 2.0, and the break runs 5.75 s and
 10.21 s. The directed case adds about 4 s to the offsets run (2.42 s before,
 6.39 s in run v1). The sign-off notes the excess and does not fail on it.
+With the output_reset test the twelve runs took 49.7 s (run bench-27), and
+41 s in the partition's sign-off of run release-2.0-m, where the chip's
+sign-off gave no note of excess.
 
 8.1 Mutant survivors
 --------------------
