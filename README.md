@@ -134,8 +134,8 @@ clones at their commits with `--release` (`runs/rebuilds.rst`):
 `make release-1.1` in run rebuild-1.1 (28 of 28 steps, both levels
 `SIGNOFF PASS`) and `make release-1.0` in run rebuild-1.0 (26 of 26 steps,
 both levels `SIGNOFF PASS`). Release 1.1's ECO stages, which later
-layouts do not need, stay in its commit and run there through `make
-release-1.1`.
+layouts do not need, stand in `eco/`, outside the build and CI, and run at
+commit 665b5fa through `make release-1.1`.
 
 ## Targets and results
 
@@ -273,7 +273,8 @@ both levels, the floorplan check and the equivalence check of the
 partition. A run of `.ci/run` on a clean clone of commit 262cf44 with an
 empty HOME passed all 12 steps in 40 minutes (run ci-262cf44); the later
 commits change documents, records and the flat timing cases' expected
-line only.
+line only, and the release 1.1 ECO files in `eco/`, which no step
+reads.
 
     make ci                      # CI
     make signoff                 # both levels to GDS, sign-off whole, the project's checks
@@ -338,3 +339,4 @@ equivalence tools that `tools/README.rst` names with their versions.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, crossings, open items (`signoff/pending`) |
 | `runs/` | run table, run records and recorded sign-off figures |
+| `eco/` | release 1.1's ECO stages, which run at commit 665b5fa (`make release-1.1`), outside the build and CI |
