@@ -471,7 +471,7 @@ clocks. ``make compare`` on release 2.0's ``rtl/`` then found 12 of 12 runs
 equal over 3,213,158 clocks.
 
 The test output_reset (section 8) fails on release 1.1's output port, whose
-OUTPUT reset cleared the out_ flops on any core edge, so the copy of release
+OUTPUT reset cleared the ``out_`` flops on any core edge, so the copy of release
 1.1 that the comparison builds takes that mend as it takes the revision; no
 compared port depends on it. ``make compare-trace`` then passed all twelve
 runs of release 1.1, the resets run now spans the added test, and the
@@ -635,14 +635,14 @@ scan_en check               none       with ``+scan_en_check`` under its own top
                                        by 8 (section 8.3, ``make scan_en_check``)
 output_reset                resets     eight OUTPUT resets while DETECT records leave in bursts (floor and
                                        ratio 0, D = 2), each timed by a one-off shift of ``ring_clk`` to a
-                                       chosen phase of ``out_clk``, each phase reached twice: out_ changes
+                                       chosen phase of ``out_clk``, each phase reached twice: ``out_`` changes
                                        only one core period after a rise of ``out_clk`` (the receiver's
                                        check), out_valid is 0 for three rises of ``out_clk`` after the
                                        write, and a whole record follows within two dwells
 ==========================  =========  ===================================================================
 
 The output_reset test was seen to fail on the RTL whose OUTPUT reset
-cleared the out_ flops, in Verilator and in the four-state simulator, with
+cleared the ``out_`` flops, in Verilator and in the four-state simulator, with
 ``MISMATCH 2616406.982 ns: output port: out_ changed 16.666 ns after the
 out_clk edge, expected 8.333`` (and 24.999 and 0.000 ns at other phases); a
 reset at the fourth phase lands on the launch edge itself and cannot show
