@@ -442,8 +442,10 @@ wins on an equal value.
 For each channel the detector keeps the running total T of the updates' sums
 and the largest value P with its phase and bin. A task of phase 0 restarts the
 channel. A later task replaces P only with a greater value, so among equal
-values the lowest phase wins. When the task of phase 63 arrives, the peak and
-the dwell mean
+values the lowest phase wins. A channel whose sample of phase 0 the task queue
+drops (section 3.3) is not restarted, and its phase-63 event counts the P and T
+that it held before with the symbol's updates. When the task of phase 63
+arrives, the peak and the dwell mean
 
   M = floor(T / 512)
 
@@ -563,13 +565,17 @@ Peak detector          52,422     8 channel states, mean and ratio over two cloc
 
 ``rst_n`` (the chip reset or the SEARCH soft reset, already synchronized)
 clears the windows, held samples, task queue, lanes, accumulator pipeline,
-peak state valid bits, dwell counter, ``sts_hyp_count`` and the ``det_``
-outputs. Tasks in flight are discarded and no write of theirs reaches the
+the peak detector's event stages, dwell counter, ``sts_hyp_count`` and the
+``det_`` outputs. The channels' P and T are not cleared, so a channel's event
+after reset is defined only once a task of phase 0 has restarted it (section
+8.1). Tasks in flight are discarded and no write of theirs reaches the
 SRAMs. Samples that arrive during reset are ignored and not counted as
 overflows. After release the first dwell starts as section 4.1 gives, at a tag
-whose whole sample group arrives after the reset. The sample tags come from
-outside the partition and are not changed, so detection tags stay aligned with
-the history SRAM. Every register that reset clears has an asynchronous clear,
+whose whole sample group arrives after the reset, so a channel misses its
+restart in that dwell only when the task queue drops its sample of phase 0 of
+the dwell's last symbol, which pulses ``sts_task_overflow``. The sample tags
+come from outside the partition and are not changed, so detection tags stay
+aligned with the history SRAM. Every register that reset clears has an asynchronous clear,
 so one clock of reset is enough for the partition. The minimum SEARCH reset of
 the Tukuche-PS Interface Description (16 core clocks) covers it.
 
