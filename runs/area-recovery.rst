@@ -43,27 +43,27 @@ find where the area is. A unit alone comes out within a few percent of its
 share of the level, because the level's synthesis optimizes across the
 units. The following table gives release 1.1's units.
 
-==========================  ========  =======  ===========  ============
-Unit                        Cells     Flops    Area um2     Share
-==========================  ========  =======  ===========  ============
-``window_bank``             4,585     4,120    265,818      22.2%
-``lane`` (one of 3)         4,173     524      68,051       17.1% (3)
-``accumulator``             2,862     736      66,985       5.6%
-``peak_detect``             1,949     617      51,940       4.3%
-``correlator_feed``         2,602     0        27,667       2.3%
-``task_queue``              977       237      22,154       1.9%
-``channelizer``             15,337    2,642    285,140      23.8%
- of it ``polyphase_filter`` 7,080     1,233    131,325
- of it ``resampler``        3,988     804      80,137
- of it ``channel_dft``      4,294     599      72,472
- of it ``twiddle_rotator``  1,594     70       20,174
-``despreader``              3,854     762      76,012       6.4%
-``record_fifo``             3,020     590      58,943       4.9%
-``capture``                 1,528     391      35,419       3.0%
-``history_port``            1,321     435      35,070       2.9%
-``register_file``           1,305     267      26,508       2.2%
-``ring_port``               854       246      20,982       1.8%
-==========================  ========  =======  ===========  ============
+============================  ========  =======  ===========  ============
+Unit                          Cells     Flops    Area um2     Share
+============================  ========  =======  ===========  ============
+``window_bank``               4,585     4,120    265,818      22.2%
+``lane`` (one of 3)           4,173     524      68,051       17.1% (3)
+``accumulator``               2,862     736      66,985       5.6%
+``peak_detect``               1,949     617      51,940       4.3%
+``correlator_feed``           2,602     0        27,667       2.3%
+``task_queue``                977       237      22,154       1.9%
+``channelizer``               15,337    2,642    285,140      23.8%
+ of it ``polyphase_filter``   7,080     1,233    131,325
+ of it ``resampler``          3,988     804      80,137
+ of it ``channel_dft``        4,294     599      72,472
+ of it ``twiddle_rotator``    1,594     70       20,174
+``despreader``                3,854     762      76,012       6.4%
+``record_fifo``               3,020     590      58,943       4.9%
+``capture``                   1,528     391      35,419       3.0%
+``history_port``              1,321     435      35,070       2.9%
+``register_file``             1,305     267      26,508       2.2%
+``ring_port``                 854       246      20,982       1.8%
+============================  ========  =======  ===========  ============
 
 The sample windows hold the 63 latest reduced samples of every channel (8
 bits each, 4,032 flops) and are left as they are. The channelizer, the lanes and the accumulator with the peak
@@ -130,7 +130,7 @@ registers
 explicit radix-4 Booth rows in the filter              13,089  232,405   1,998  -0.92    no
 branch slot taken from the one-hot select              12,933  229,443   1,995  -0.83    yes
 two-column resampler history (adopted)                 12,792  228,409   1,984  -0.90    yes
-histories reset (section 5)                            13,048  227,994   1,984  -       yes
+histories reset (section 5)                            13,048  227,994   1,984  -        yes
 =====================================================  ======  ========  =====  =======  ========
 
 Radix-4 Booth rows came out larger than the multipliers that synthesis
@@ -217,22 +217,22 @@ Every adopted unit keeps release 1.1's behaviour at its ports on every
 clock. The runs that show it are given in the following table; each was
 also seen to fail on a copy with one output delayed by one clock.
 
-=====================================  ==================================================
-Run                                    Result
-=====================================  ==================================================
-``make compare`` (chip bench, 12 runs, 12 of 12 runs equal over 3,098,446 clocks at the
-partition's det\_ and sts\_ ports and   partition's ports and the sample stream (commits
-the channelizer's sample stream)       a2ba277 and 7276123)
-``make lane-lockstep``                 2,000,000 clocks, 0 mismatches; four more seeds
-                                       and 10,000,000 clocks, 0
-``make search-lockstep`` (partition    LANES = 3 and 4, 2,000,000 clocks each and four
-with release 1.1's lane)               more seeds of 5,000,000, 0 differences
-``make channelizer-lockstep``          2 x 2,520,000 clocks, 0 mismatches (again after
-                                       the histories took the reset)
-``make top-lockstep`` (chip-level      six units, at least 1,000,000 clocks each, 0
-units of section 3.4, since taken      mismatches; the bench left the tree with the units
-back)                                  (commit 7276123)
-=====================================  ==================================================
+=======================================  ==================================================
+Run                                      Result
+=======================================  ==================================================
+``make compare`` (chip bench, 12 runs,   12 of 12 runs equal over 3,098,446 clocks at the
+partition's det\_ and sts\_ ports and     partition's ports and the sample stream (commits
+the channelizer's sample stream)         a2ba277 and 7276123)
+``make lane-lockstep``                   2,000,000 clocks, 0 mismatches; four more seeds
+                                         and 10,000,000 clocks, 0
+``make search-lockstep`` (partition      LANES = 3 and 4, 2,000,000 clocks each and four
+with release 1.1's lane)                 more seeds of 5,000,000, 0 differences
+``make channelizer-lockstep``            2 x 2,520,000 clocks, 0 mismatches (again after
+                                         the histories took the reset)
+``make top-lockstep`` (chip-level        six units, at least 1,000,000 clocks each, 0
+units of section 3.4, since taken        mismatches; the bench left the tree with the units
+back)                                    (commit 7276123)
+=======================================  ==================================================
 
 5. Outline at the RTL freeze
 ============================
