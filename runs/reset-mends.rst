@@ -70,9 +70,13 @@ gcell edges each one track over the capacity that the layer adjustments
 leave, beside the history SRAMs' pins and the capture break logic. Release
 2.0's layout had ended with 9 such edges in the same places. The bound was
 raised to 20 (commit b7a0112); the next run (layout-2) routed with 0 router
-and 0 antenna violations. The flow then reports setup +0.762 ns and hold
-+0.080 ns at the chip, and setup +1.227 ns and hold +0.074 ns at the
-partition.
+and 0 antenna violations. The flow's route stage, timed on global-route
+estimates, reports setup +0.762 ns and hold +0.080 ns at the chip, and setup
++1.227 ns and hold +0.074 ns at the partition. Its finish stage, on its own
+extraction, reports setup -0.019 ns (TNS -0.043 ns, from
+``u_capture_break.brk_tag[7]`` to ``u_despreader.sel_first[7]``) and hold
++0.044 ns at the chip, and setup +1.197 ns and hold +0.077 ns at the
+partition; the sign-off gives +0.165 ns on that path.
 
 2.3 Timer
 ---------
@@ -256,3 +260,32 @@ flat-cases-27) on the release layout in OpenSTA: the four bad cases failed
 with their lines; the good case printed ``48 drivers without parasitics, 0
 partly without`` and ended with exit code 1 on the slow corner's setup miss
 through the clears (``4 passed, 1 failed``).
+
+3.2 Probes after the release
+----------------------------
+
+All on release 2.0's RTL and layout (commit 5d8abdf), after the release run.
+
+- Run mut3: ``signoff run signoff/tukuche.toml --only mutants`` with
+  signoff 1.6d, to try the 'tool:' row again. The result equals mut1's:
+  25 of 30 caught, the same five survivors (mutant 20 among them, counted
+  and not set aside), control 17 of 20. The row stays.
+- Run accdbg: the chip bench's ring run from random start values
+  (``+verilator+rand+reset+2``) at seeds 1 to 8, on a copy of the bench
+  with a probe that prints ``core_rst_n`` and ``search_rst_n`` before and
+  after the pad reset's fall. Seed 2 stops at the first core clock edge
+  (3 ns) on the accumulator's assertion at ``rtl/accumulator.sv`` line 354;
+  seeds 1 and 3 to 8 end ``BENCH PASS``. At seed 2 the probe shows
+  ``core_rst_n`` at 0 before the pad reset falls and ``search_rst_n`` at 1
+  after it: the net powered up low, so the fall gave it no edge, and the
+  search reset stage, which powered up released, held ``search_rst_n``
+  high until its first clock edge. The assertion is sampled at that edge
+  against the partition's random state. This is the two-state simulator's
+  start, not the chip's: a clear held low acts on its level in the kit's
+  flops.
+- The flow's figures of the release layout: the route stage's setup of
+  +0.762 ns is timed on global-route estimates; the finish stage, on the
+  flow's own extraction, reports -0.019 ns (TNS -0.043 ns) on the path
+  from ``u_capture_break.brk_tag[7]`` to ``u_despreader.sel_first[7]``
+  that the sign-off times at +0.165 ns, and hold +0.044 ns at the fast
+  corner (sign-off +0.040 ns).

@@ -625,10 +625,10 @@ cause and fix.
    * - layout-2
      - both
      - b7a0112 (bound 20)
-     - routed: 0 router and 0 antenna violations; flow's figures chip +0.762 / +0.080, partition +1.227 / +0.074
-     - +0.762
-     - 0.00
-     - +0.080
+     - routed: 0 router and 0 antenna violations; flow's figures at route (global-route estimates) chip +0.762 / +0.080, partition +1.227 / +0.074; at finish (extracted) chip -0.019 / +0.044, partition +1.197 / +0.077
+     - -0.019
+     - -0.043
+     - +0.044
      - 13
      - 0
      - 544,812
@@ -636,7 +636,7 @@ cause and fix.
    * - old-port
      - tukuche
      - release 2.0 layout (b3722bf rebuilt), router parasitics
-     - port timing with the clear arcs on, func slow: out_ setup -8.270, hold -1.463 ns from u_output_reset
+     - port timing with the clear arcs on, func slow: ``out_`` setup -8.270, hold -1.463 ns from u_output_reset
      - -8.270
      - \-
      - -1.463
@@ -780,6 +780,28 @@ cause and fix.
      - both
      - release-2.0-m's layout, OpenSTA
      - flat timing bad-input cases: 4 bad cases fail as they must; good case exit 1 on the slow corner's clear miss
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - reset-mends
+   * - mut3
+     - tukuche
+     - 5d8abdf RTL, signoff 1.6d
+     - signoff --only mutants: 25 of 30 (bar 26), control 17 of 20; survivor 20 counted, not set aside ('tool:' row stays)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - reset-mends
+   * - accdbg
+     - tukuche
+     - 5d8abdf RTL, bench copy with a reset-net probe
+     - ring run from random start values, seeds 1 to 8: seed 2 stops on rtl/accumulator.sv:354 at the first core edge (core_rst_n powered up low, search_rst_n held high until that edge); seven pass
      - \-
      - \-
      - \-

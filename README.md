@@ -97,7 +97,7 @@ Why the chip is not signed off:
   at its pad, reaches only the test pins of the partition's 91 clock gates,
   which the chip's `[[inserted]]` entry holds at 0. The sign-off's rule sets
   such a mutant aside, but its report (version 1.6d, tried again in runs
-  mut1 and release-2.0-m) counts it as a survivor and sets none aside. The
+  mut1, release-2.0-m and mut3) counts it as a survivor and sets none aside. The
   row in `signoff/pending` therefore gives the sign-off as the cause (its
   reason begins 'tool:'), and with any row open `--release` fails the
   check.
@@ -188,9 +188,11 @@ another run.
 - The chip's setup slack fell from +0.840 ns (release 2.0 of cd5d64b) to
   +0.165 ns on the mended layout: from `u_capture_break.brk_tag[7]` to
   `u_despreader.sel_first[7]` through an `sg13g2_a21oi_1` that drives
-  0.13 pF with a 1.75 ns slew. The flow's own report gave +0.762 ns for
-  the same layout, and the cause of the difference was not traced. No ECO
-  was made.
+  0.13 pF with a 1.75 ns slew. The flow's +0.762 ns of its route stage is
+  timed on global-route estimates; its finish stage, on its own
+  extraction of the same layout, gives -0.019 ns (TNS -0.043 ns) on the
+  same path (`10_finish_figures.rpt` of run release-2.0-m), 0.18 ns under
+  the sign-off's figure. No ECO was made.
 - The kit's extra DRC rules were not run on the mended layout. On the
   layout of commit cd5d64b (run drc-r2, 863 rules and density) every rule
   passed but metal1_pin_Offgrid, whose 4,096 markers, alone without a
@@ -206,9 +208,16 @@ another run.
 - With every flop and memory started at random values
   (`+verilator+rand+reset+2`), the chip bench trips the accumulator's
   assertion at `rtl/accumulator.sv` line 354 (a write's data against the
-  sum expected from its read) in every run, the ring run included; the
-  partition's unit bench from random values passes, and the sign-off's
-  netlist runs from random starts pass. The cause was not traced.
+  sum expected from its read) at the first core clock edge, at seed 2 of
+  the eight seeds tried (run accdbg, the ring run with a probe of the reset
+  nets added to a copy of the bench); the seven others pass. The cause is
+  the two-state start: at seed 2 `core_rst_n` powers up low, so the pad
+  reset's fall gives it no falling edge, and the search reset stage, which
+  powers up released, keeps `search_rst_n` high until its first clock edge
+  clears it; the assertion is sampled at that edge with the partition's
+  random state. A clear held low acts on its level in the kit's flops, so
+  the chip itself starts in reset. The partition's unit bench from random
+  values passes, and the sign-off's netlist runs from random starts pass.
 - The align test fails when run alone at a capture start of 15 words (run
   align15). The chip and the model agree; the bench pairs one model record
   with two equal detections of channel 6 and reports the second as ignored
