@@ -289,3 +289,8 @@ All on release 2.0's RTL and layout (commit 5d8abdf), after the release run.
   from ``u_capture_break.brk_tag[7]`` to ``u_despreader.sel_first[7]``
   that the sign-off times at +0.165 ns, and hold +0.044 ns at the fast
   corner (sign-off +0.040 ns).
+- Run strict-antenna: the kit's antenna deck, changed so that a diode
+  counts for a gate only at the metal levels that already join it to the
+  gate (the kit's deck counts a diode that only a higher metal joins), on
+  the chip's final GDS with the partition in it (klayout, 45 minutes): 0
+  markers in its 31 rules.

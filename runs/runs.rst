@@ -809,3 +809,14 @@ cause and fix.
      - \-
      - \-
      - reset-mends
+   * - strict-antenna
+     - tukuche
+     - release-2.0-m's GDS
+     - kit antenna deck with a diode counted only at the levels that join it: 0 markers in 31 rules
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - reset-mends

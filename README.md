@@ -200,6 +200,10 @@ another run.
   RM_IHPSG13_1P_BLDRV (1,024 in each 512x64 SRAM and 512 in each 512x32
   SRAM, equal to the kit's own SRAM GDS); the item is waived as the kit's
   cell (`runs/release-2.0.rst`, section 5).
+- The kit's antenna deck, changed so that a diode counts for a gate only
+  at the metal levels that already join it (the diodes beside the
+  partition's pins are of that kind), gave 0 markers on the release GDS
+  (run strict-antenna, `runs/reset-mends.rst`, section 3.2).
 - The chip bench's twelve runs took 41 s of processor time in the
   partition's sign-off of run release-2.0-m (the chip's gave no note, so
   at most 40 s there) and 49.7 s in run bench-27, around or over the 40 s
