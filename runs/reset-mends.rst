@@ -294,3 +294,32 @@ All on release 2.0's RTL and layout (commit 5d8abdf), after the release run.
   gate (the kit's deck counts a diode that only a higher metal joins), on
   the chip's final GDS with the partition in it (klayout, 45 minutes): 0
   markers in its 31 rules.
+- Run drc-r3: ``signoff run signoff/tukuche.toml --only drc`` without the
+  release bars on the release GDS (md5 687a12be3de618691e3e0bee69413d70):
+  863 KLayout rules and density in 5,181 s, 3 of 4 items passed; the one
+  failed item is metal1_pin_Offgrid with 2,048 markers, every one inside
+  the two 512x64 SRAM instances of the partition (1,024 in each, counted
+  against the instances' boxes), the kit's cell markers of release 2.0's
+  section 5. The 512x32 SRAMs were black boxes in this run.
+- Run ci-efae77f: ``.ci/run`` on a clean clone of commit efae77f with an
+  empty HOME: 12 of 12 steps in 2,763 s.
+- Run clears-probe: the 390 failing endpoints of flat-func-slow (release
+  layout, sign-off parasitics, OpenSTA with the clear arcs and
+  ``constraints/tukuche_clears.sdc``), each by the cleared flop whose Q its
+  path passes. SEARCH: ``u_search/u_peak.det_valid`` into the despreader
+  (308) and the register file (33), ``det_channel`` into the despreader (2).
+  CAPTURE (through the capture read side's clear):
+  ``u_capture.u_fifo.read_binary`` into the channelizer's filter history
+  (20), ``u_capture.overflow_seen`` into the register file (18). DESPREAD:
+  ``u_despreader.u_engine.phase`` into the enables of ``u_hist3`` and
+  ``u_hist1`` (2). OUTPUT: ``u_record_fifo.write_pointer`` into the register
+  file's counts (6). The last endpoint, at 0.000 ns, is a scan lockup latch
+  after ``u_capture.u_fifo.write_binary_seen``. Within 2 ns of failing come,
+  among others, ``u_search``'s hypothesis count into the ring port (+0.028 ns), the
+  engine's phase into ``u_hist0`` and ``u_hist2``, the record FIFO's read
+  pointer into the output port (+0.405 ns) and ``det_peak`` into the
+  despreader. On the worst path ``det_valid``'s Q changes 5.3 ns after the
+  reset stage's Q (2.2 ns of reset net at the chip level and 2.7 ns inside
+  the partition), and the despreader's logic takes 5.1 ns more, so a faster
+  reset net alone would not meet it: the receiving inputs need a mask that
+  falls with the clear.

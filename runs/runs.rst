@@ -820,3 +820,36 @@ cause and fix.
      - 0
      - \-
      - reset-mends
+   * - drc-r3
+     - tukuche
+     - release-2.0-m's GDS
+     - signoff --only drc without the release bars: 863 rules and density, 3 of 4 items; metal1_pin_Offgrid 2,048 markers, all inside the two 512x64 SRAMs (the kit's cell)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,048 (kit's cell)
+     - \-
+     - reset-mends
+   * - ci-efae77f
+     - both
+     - efae77f, clean clone, empty HOME
+     - .ci/run: 12 of 12 steps in 2,763 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - reset-mends
+   * - clears-probe
+     - tukuche
+     - release-2.0-m's layout, OpenSTA
+     - flat func slow with the clear arcs: 390 failing endpoints by cleared flop (det_valid 341, det_channel 2, capture read_binary 20, overflow_seen 18, engine phase 2, record FIFO write_pointer 6, and a scan lockup latch at 0.000)
+     - -3.092
+     - -733.148
+     - \-
+     - \-
+     - \-
+     - \-
+     - reset-mends

@@ -167,7 +167,7 @@ another run.
 | Mutants | 26 of 30; 14 of 20 control | partition 26 of 30, 17 of 20; chip 25 of 30 (open, 'tool:' row in signoff/pending), 17 of 20 | chip 27 of 30, partition 26 of 30 | sign-off mutants |
 | scan_en at its pad (stands in for mutant 20) | the check passes on the RTL and fails on the mutant | passes in Verilator and the four-state simulator; fails on mutant 20 (run m20) | | scan-en-check |
 | DRC, LVS | no marker | pass at both levels (release: main rules and density); LVS pass | pass | sign-off drc, lvs |
-| Kit's extra DRC rules | no marker | not run on this layout; on release 2.0's layout of cd5d64b one rule failed, metal1_pin_Offgrid, with 4,096 markers all on the kit SRAMs' BLDRV cell, waived as the kit's (drc-r2, offgrid-1) | 3 of 3 items (drc-eco1) | drc-r2, offgrid-1 |
+| Kit's extra DRC rules | no marker | every rule passes but metal1_pin_Offgrid, whose 2,048 markers all lie inside the two 512x64 SRAMs, the kit's BLDRV cell as on the layout of cd5d64b (4,096 with the 512x32 SRAMs, offgrid-1), waived as the kit's | 3 of 3 items (drc-eco1) | drc-r3, drc-r2, offgrid-1 |
 | ADC keep-out, supply EM and nets, TM2.bR | 0 faults | 0 faults in each step | 0 faults | keepout, adc-supply-*, tm2 |
 | Pad list and hand-off | 64 pads in order; GDS, LEF, Liberty, netlists, SPEF, SDC | 64 pads, 0 disagreements; 21 files from the release layout, 0 faults | 21 files | pad-list, handoff |
 | Unit benches, break region | every case | 47 of 47 unit cases (reset_group among them); region of 8 tags holds | 97 of 97 | unit, breaks |
@@ -193,13 +193,15 @@ another run.
   extraction of the same layout, gives -0.019 ns (TNS -0.043 ns) on the
   same path (`10_finish_figures.rpt` of run release-2.0-m), 0.18 ns under
   the sign-off's figure. No ECO was made.
-- The kit's extra DRC rules were not run on the mended layout. On the
-  layout of commit cd5d64b (run drc-r2, 863 rules and density) every rule
-  passed but metal1_pin_Offgrid, whose 4,096 markers, alone without a
-  marker limit (run offgrid-1), all lie on the kit's cell
-  RM_IHPSG13_1P_BLDRV (1,024 in each 512x64 SRAM and 512 in each 512x32
-  SRAM, equal to the kit's own SRAM GDS); the item is waived as the kit's
-  cell (`runs/release-2.0.rst`, section 5).
+- The kit's extra DRC rules on the mended layout: `signoff run
+  signoff/tukuche.toml --only drc` without the release bars (run drc-r3,
+  on the release GDS, md5 687a12be3de618691e3e0bee69413d70) ran 863
+  KLayout rules and density in 86 minutes and passed every rule but
+  metal1_pin_Offgrid, whose 2,048 markers all lie inside the two 512x64
+  SRAMs (1,024 in each), as on the layout of commit cd5d64b (runs drc-r2
+  and offgrid-1), where every marker is a corner of the kit's cell
+  RM_IHPSG13_1P_BLDRV and equal to the kit's own SRAM GDS; the item is
+  waived as the kit's cell (`runs/release-2.0.rst`, section 5).
 - The kit's antenna deck, changed so that a diode counts for a gate only
   at the metal levels that already join it (the diodes beside the
   partition's pins are of that kind), gave 0 markers on the release GDS
