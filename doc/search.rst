@@ -69,6 +69,7 @@ after the lane's output register holds it.
 
 Samples may arrive on consecutive clocks. Within a tag, channel 0 comes first,
 as the channelizer sends it, and the other channels may come in any order.
+A tag may lack some channels' samples.
 After reset a dwell starts only on channel 0 of a tag with tag mod 64 = 0.
 
 3. Windows
@@ -86,10 +87,11 @@ right shift (rounding towards minus infinity) and sat() limits the result to
 -------------------
 
 Each channel has a window of its 63 latest accepted samples. Position 0 holds
-the newest sample n and position p holds sample n - p. Only positions 0, 2,
-..., 62 are read by a task, so a 64th position would never be used. Reset
-clears every window to zero, and a task whose positions reach before the first
-sample after reset reads zeros there.
+the newest sample n, and position p the p-th accepted sample before it, which
+is n - p when no sample of the channel was lacking or dropped. Only positions
+0, 2, ..., 62 are read by a task, so a 64th position would never be used.
+Reset clears every window to zero, and a task whose positions reach before the
+first sample after reset reads zeros there.
 
 3.3 Holding and overflow
 ------------------------
@@ -246,7 +248,8 @@ Metric                   10,560           14
 Accumulator field        42,240 (D = 4)   16
 =======================  ===============  ======
 
-A field holds at most four metrics, so it never overflows its 16 bits and the
+A field whose sample of the dwell's first symbol was accepted (section 7.3)
+holds at most four metrics, so it never overflows its 16 bits and the
 accumulation needs no saturation (the largest field seen in the unit tests is
 18,664, from a full-scale input that matches the template on both rails).
 
@@ -419,11 +422,12 @@ slot, and that no two updates of one word are in flight together.
 7.3 Contents after reset
 ------------------------
 
-SRAM contents are undefined after reset. Every dwell starts with a write, so
-an undefined word is never added to. The first dwell after a reset starts at a
-tag whose whole sample group arrives after the reset (section 4.1), so no
-sample of its first symbol is lost to the reset. A sample dropped by the task
-queue (section 3.3) in the first symbol of a dwell leaves that word's previous
+SRAM contents are undefined after reset. Every dwell starts with a write, so a
+word whose sample of the first symbol is accepted is never added to while
+undefined. The first dwell after a reset starts at a tag whose whole sample
+group arrives after the reset (section 4.1), so no sample of its first symbol
+is lost to the reset. A sample of the first symbol of a dwell that the task
+queue drops (section 3.3), or that does not come, leaves that word's previous
 contents in place for the rest of the dwell.
 
 8. Peak detection
@@ -442,10 +446,10 @@ wins on an equal value.
 For each channel the detector keeps the running total T of the updates' sums
 and the largest value P with its phase and bin. A task of phase 0 restarts the
 channel. A later task replaces P only with a greater value, so among equal
-values the lowest phase wins. A channel whose sample of phase 0 the task queue
-drops (section 3.3) is not restarted, and its phase-63 event counts the P and T
-that it held before with the symbol's updates. When the task of phase 63
-arrives, the peak and the dwell mean
+values the lowest phase wins. A channel whose sample of phase 0 does not come
+or is dropped by the task queue (section 3.3) is not restarted, and its
+phase-63 event counts the P and T that it held before with the symbol's
+updates. When the task of phase 63 arrives, the peak and the dwell mean
 
   M = floor(T / 512)
 
@@ -564,20 +568,21 @@ Peak detector          52,422     8 channel states, mean and ratio over two cloc
 =========
 
 ``rst_n`` (the chip reset or the SEARCH soft reset, already synchronized)
-clears the windows, held samples, task queue, lanes, accumulator pipeline,
-the peak detector's event stages, dwell counter, ``sts_hyp_count`` and the
-``det_`` outputs. The channels' P and T are not cleared, so a channel's event
-after reset is defined only once a task of phase 0 has restarted it (section
-8.1). Tasks in flight are discarded and no write of theirs reaches the
-SRAMs. Samples that arrive during reset are ignored and not counted as
-overflows. After release the first dwell starts as section 4.1 gives, at a tag
-whose whole sample group arrives after the reset, so a channel misses its
-restart in that dwell only when the task queue drops its sample of phase 0 of
-the dwell's last symbol, which pulses ``sts_task_overflow``. The sample tags
-come from outside the partition and are not changed, so detection tags stay
-aligned with the history SRAM. Every register that reset clears has an asynchronous clear,
-so one clock of reset is enough for the partition. The minimum SEARCH reset of
-the Tukuche-PS Interface Description (16 core clocks) covers it.
+clears the windows, held samples, task queue, lanes, accumulator pipeline, the
+peak detector's event stages, dwell counter, ``sts_hyp_count`` and the ``det_``
+outputs. The channels' P and T are not cleared, so a channel's event after
+reset is defined only once a task of phase 0 has restarted it (section 8.1).
+Tasks in flight are discarded and no write of theirs reaches the SRAMs. Samples
+that arrive during reset are ignored and not counted as overflows. After
+release the first dwell starts as section 4.1 gives, at a tag whose whole
+sample group arrives after the reset, so a channel misses its restart in that
+dwell only when its sample of phase 0 of the dwell's last symbol does not come
+or is dropped by the task queue, which then pulses ``sts_task_overflow``. The
+sample tags come from outside the partition and are not changed, so detection
+tags stay aligned with the history SRAM. Every register that reset clears has
+an asynchronous clear, so one clock of reset is enough for the partition. The
+minimum SEARCH reset of the Tukuche-PS Interface Description (16 core clocks)
+covers it.
 
 11. Verification
 ================
