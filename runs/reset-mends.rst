@@ -303,6 +303,12 @@ All on release 2.0's RTL and layout (commit 5d8abdf), after the release run.
   section 5. The 512x32 SRAMs were black boxes in this run.
 - Run ci-efae77f: ``.ci/run`` on a clean clone of commit efae77f with an
   empty HOME: 12 of 12 steps in 2,763 s.
+- Run ci-c5a8af7: ``.ci/run`` on a clean clone of commit c5a8af7 (the
+  Search Partition's sentences on a tag that lacks some channels' samples)
+  with an empty HOME: 12 of 12 steps in 1,979 s. Its signoff-tukuche step
+  (signoff 1.6d, ``--only lock,design,bench,coverage,mutants``) tried the
+  'tool:' row again: 25 of 30 caught, the same five survivors (mutant 20
+  among them, counted and not set aside), control 17 of 20. The row stays.
 - Run clears-probe: the 390 failing endpoints of flat-func-slow (release
   layout, sign-off parasitics, OpenSTA with the clear arcs and
   ``constraints/tukuche_clears.sdc``), each by the cleared flop whose Q its

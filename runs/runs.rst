@@ -842,6 +842,17 @@ cause and fix.
      - \-
      - \-
      - reset-mends
+   * - ci-c5a8af7
+     - both
+     - c5a8af7, clean clone, empty HOME
+     - .ci/run: 12 of 12 steps in 1,979 s; chip mutants 25 of 30, control 17 of 20 ('tool:' row stays)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - reset-mends
    * - clears-probe
      - tukuche
      - release-2.0-m's layout, OpenSTA

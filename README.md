@@ -285,11 +285,9 @@ and on the chip, the chip bench in the four-state simulator, the
 clock-for-clock comparison against release 1.1's committed trace, the
 scan_en check, both flows through global placement, `signoff --early` on
 both levels, the floorplan check and the equivalence check of the
-partition. A run of `.ci/run` on a clean clone of commit 262cf44 with an
-empty HOME passed all 12 steps in 40 minutes (run ci-262cf44); the later
-commits change documents, records and the flat timing cases' expected
-line only, and the release 1.1 ECO files in `eco/`, which no step
-reads.
+partition. A run of `.ci/run` on a clean clone of commit c5a8af7 with an
+empty HOME passed all 12 steps in 1,979 s (run ci-c5a8af7); its chip
+mutant check gave 25 of 30, as in the release run.
 
     make ci                      # CI
     make signoff                 # both levels to GDS, sign-off whole, the project's checks
